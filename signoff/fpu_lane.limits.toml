@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# fpu_lane.limits.toml
+# Specification limits for the lane partition
+# ---------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+
+# Twice the planned 27,000 cells
+cells = 54000
+
+# The 3% static drop is shared out as 1.0% here and 2.0% at the top.
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.033]
