@@ -1,0 +1,554 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst
+.. Drumlin-FPU functional and physical specification
+.. ---------------------------------------------------------------------------
+
+==========================
+Drumlin-FPU specification
+==========================
+
+1 Overview
+==========
+
+Drumlin-FPU is a binary64 SIMD multiply-add coprocessor that serves one core
+of a 64-core compute-node processor. It has two fused multiply-add pipes,
+primary and secondary, each ``LANES`` lanes wide (default 4, accepted range
+3 to 4). Lane *i* of the primary pipe and lane *i* of the secondary pipe form
+partner pair *i*. One instruction a cycle issues to all lanes of both pipes,
+so the sustained rate on register operands is 2 x ``LANES`` multiply-adds a
+cycle (8 at the default).
+
+The design has two levels. The top level, ``drumlin_fpu``, holds issue,
+hazard tracking, the operand crossbar between partners, load swap, store
+merge, completion and the APB registers. Each lane is one hardened partition,
+``fpu_lane``, placed 2 x ``LANES`` times. A lane holds a binary64 fused
+multiply-add pipeline, its 64-bit slice of the register file and the operand
+bypass.
+
+The pairing of primary and secondary pipes and the forms that cross operands
+between partners follow "IBM PowerPC 440 FPU with complex-arithmetic
+extensions", sections "Architecture" and "Operand hazards". The encoding and
+the pipeline are this design's own.
+
+2 Architectural state
+=====================
+
+Each of the two threads has 32 registers in each lane, so a register is
+named by thread, pipe, lane and register number (0 to 31). Each thread also
+has a rounding mode and five sticky exception flags, which are held in the
+APB registers (section 9).
+
+The register file is not cleared by any reset. A register holds an
+unknown value until it is written by a load or a multiply-add.
+
+The rounding modes are encoded as follows.
+
+====== ====== ==================================
+Code   Name   Rounding
+====== ====== ==================================
+0      RNE    to nearest, ties to even
+1      RTZ    toward zero
+2      RDN    toward negative infinity
+3      RUP    toward positive infinity
+====== ====== ==================================
+
+The flag bits are ordered as follows in every register and lane output that
+holds flags.
+
+===== ====== =========================================
+Bit   Name   Raised by
+===== ====== =========================================
+4     NV     invalid operation
+3     DZ     divide by zero (never raised, no divide)
+2     OF     overflow
+1     UF     underflow
+0     NX     inexact
+===== ====== =========================================
+
+3 Instructions
+==============
+
+3.1 Encoding
+------------
+
+Every instruction is 32 bits. Bits 31 and 30 give the class. Bits that the
+table marks as free are ignored.
+
+========= ======================================================================
+Class     Fields
+========= ======================================================================
+00 FMA    [29:27] form, [26:25] pipes, [24] negate product, [23] negate addend,
+          [22:20] free, [19:15] T, [14:10] A, [9:5] B, [4:0] C
+01 LOAD   [29:28] kind, [27:20] free, [19:15] T, [14:0] free
+10 STORE  [29:28] kind, [27:20] free, [19:15] S, [14:0] free
+11        reserved
+========= ======================================================================
+
+The pipes field of a multiply-add selects the lanes that write their result.
+
+====== ==================================================
+Pipes  Lanes written
+====== ==================================================
+00     both pipes
+01     primary pipe only
+10     secondary pipe only
+11     reserved
+====== ==================================================
+
+An instruction of class 11, a multiply-add with form 6 or 7, and a
+multiply-add with pipes 11 are reserved. A reserved instruction takes its
+issue slot, returns its credit and has no other effect. It gives no
+completion.
+
+3.2 Multiply-add forms
+----------------------
+
+Every lane reads registers A, B and C of its own register file. The A and C
+operands of a lane can be taken from its partner, after the partner's bypass,
+through the crossbar. B never crosses. The table gives the operation of pair
+*i*, where X\ :sub:`P` is register X in the primary lane and X\ :sub:`S` the
+same register in the secondary lane.
+
+===== ================ ========================== ==========================
+Form  Name             Primary lane result        Secondary lane result
+===== ================ ========================== ==========================
+0     parallel         A\ :sub:`P` B\ :sub:`P` +  A\ :sub:`S` B\ :sub:`S` +
+                       C\ :sub:`P`                C\ :sub:`S`
+1     cross            A\ :sub:`S` B\ :sub:`P` +  A\ :sub:`P` B\ :sub:`S` +
+                       C\ :sub:`S`                C\ :sub:`P`
+2     copy-primary     A\ :sub:`P` B\ :sub:`P` +  A\ :sub:`P` B\ :sub:`S` +
+                       C\ :sub:`P`                C\ :sub:`S`
+3     copy-secondary   A\ :sub:`S` B\ :sub:`P` +  A\ :sub:`S` B\ :sub:`S` +
+                       C\ :sub:`P`                C\ :sub:`S`
+4     asymmetric       -(A\ :sub:`P` B\ :sub:`P`) A\ :sub:`S` B\ :sub:`S` +
+                       + C\ :sub:`P`              C\ :sub:`S`
+5     complex          -(A\ :sub:`S` B\ :sub:`P`) A\ :sub:`S` B\ :sub:`S` +
+                       + C\ :sub:`P`              C\ :sub:`S`
+===== ================ ========================== ==========================
+
+The negate-product bit then negates the product term in both lanes (so an
+asymmetric form with the bit set negates the secondary product and restores
+the primary one), and the negate-addend bit negates the addend in both lanes.
+Each lane rounds once, in its thread's rounding mode, and writes register T
+of its own file if its pipe is selected.
+
+A complex multiply-add (x + iy)(u + iv) + (e + if), with x and y in the
+primary and secondary halves of one register, u and v in another, and the
+same pair loaded swapped (v, u) by a cross load, takes two instructions: a
+copy-primary form with A = (x, y), B = (u, v), C = (e, f), then a complex form
+with A = (x, y), B = (v, u) and C the first result.
+
+3.3 Loads
+---------
+
+A load names a kind and a target register T. Its data arrives later on the
+load return port as 512 bits, doublewords 0 to 7 (doubleword *j* is
+``ld_data[64j+63:64j]``). Load data returns in the order in which the thread's
+loads were presented at ``iss_instr``.
+
+====== ================ ============================= =============================
+Kind   Name             Primary lane *i* receives     Secondary lane *i* receives
+====== ================ ============================= =============================
+0      parallel         doubleword 2i                 doubleword 2i+1
+1      cross            doubleword 2i+1               doubleword 2i
+2      primary-only     doubleword 2i                 not written
+3      secondary-only   not written                   doubleword 2i
+====== ================ ============================= =============================
+
+With ``LANES`` = 3, doublewords 6 and 7 are not used.
+
+3.4 Stores
+----------
+
+A store names a kind and a source register S. It drives 512 bits of data and
+64 byte enables on the store bus (doubleword *j* is ``st_data[64j+63:64j]``,
+with byte enables ``st_byte_en[8j+7:8j]``). Doublewords that a store does not
+drive are zero, with their byte enables clear.
+
+====== ================ ================================ ==========================
+Kind   Name             Doubleword 2i                    Doubleword 2i+1
+====== ================ ================================ ==========================
+0      parallel         S of primary lane *i*            S of secondary lane *i*
+1      cross            S of secondary lane *i*          S of primary lane *i*
+2      primary-only     S of primary lane *i*            not driven
+3      secondary-only   S of secondary lane *i*          not driven
+====== ================ ================================ ==========================
+
+4 Arithmetic
+============
+
+Each lane computes an IEEE 754-2008 binary64 fused multiply-add with default
+exception handling and the four rounding modes of section 2. The result is
+round((-1)\ :sup:`np` (a x b) + (-1)\ :sup:`na` c), rounded once, where np and
+na are the lane's negations after the form (section 3.2) is applied.
+Subnormal operands and results are handled in full.
+
+The rules that the standard leaves open, or that the default handling fixes,
+are these.
+
+* Every NaN result is the default NaN, 0x7FF8000000000000. Payloads do not
+  propagate.
+* NV is raised for a signalling NaN operand, for infinity times zero in either
+  order whatever the addend is (a quiet NaN addend included), and for the sum
+  of infinities of opposite sign. A quiet NaN operand otherwise gives the
+  default NaN with no flag.
+* Tininess is detected after rounding. UF is raised only when the result is
+  tiny and inexact, so UF always comes with NX.
+* An overflow gives infinity or the largest finite number by the rounding
+  mode, with OF and NX.
+* An exact zero sum of a zero product and a zero addend of the same sign has
+  that sign. Every other exact zero sum is +0, or -0 in RDN.
+
+5 Pipeline
+==========
+
+5.1 Stages
+----------
+
+Cycle 0 is the cycle in which an instruction is presented with ``iss_valid``.
+The stages of a multiply-add that meets no stall are these. Every stage ends
+in a register.
+
+===== ===== ========================= ==========================================
+Cycle Stage Where                     Work
+===== ===== ========================= ==========================================
+0     IN    top, west channel         port registers, predecode
+1     DEC   top, west channel         decode, hazard check, issue select,
+                                      bypass codes
+2     DST   top to lanes              controls cross the die; read addresses
+                                      reach the macros unregistered
+3     RD    lane                      macro read data into operand registers
+4     X1    lane, crossbar, partner   bypass, cross select, Booth recoding
+5, 6  M1,M2 lane                      partial products, addend alignment
+7     AD    lane                      161-bit add, leading-zero anticipation
+8     NM    lane                      normalization
+9     RN    lane                      rounding, flags, write-data register
+10    WB    lane, top east            register-file write, completion register
+11          east edge                 ``cmp_valid``
+===== ===== ========================= ==========================================
+
+An instruction that stalls in the queue or at DEC moves every later cycle by
+the length of the stall. The limits set by the core's scheduler are 12 cycles
+from issue to completion and 6 from issue of a store to its data, without
+contention. The unstalled figures are 11 and 5.
+
+5.2 Register file and bypass
+----------------------------
+
+Each lane holds four ``fakeregfile_64x64`` macros, one for each of the read
+ports A, B, C and store, all written together at address {thread, register}.
+The macro latches its read address at the edge that ends DST and returns the
+old word when a read and a write of one address fall on the same edge.
+
+A result, or load data, is written from the lane's write-data register. The
+write happens at the edge that ends the cycle after the register is loaded.
+The write-data register is followed by two delay registers, and the X1
+bypass multiplexer selects among the register file and these three.
+
+For an instruction that issues at DEC *d* cycles after its producer, the
+consumer operand is taken as the table shows. A distance below 6 stalls the
+consumer at DEC.
+
+========= =======================
+Distance  Operand source at X1
+========= =======================
+1 to 5    stall
+6         write-data register
+7         first delay register
+8         second delay register
+9 or more register file
+========= =======================
+
+A store reads through its own macro and has no bypass, so a store issues
+at least 9 cycles after the DEC of the last instruction that writes its source
+register.
+
+5.3 Hazards
+-----------
+
+The issue unit keeps a scoreboard for each pipe and thread over the 32
+registers, with the youngest scheduled writer of each register and the cycle
+of its write. Writes to the register file happen in DEC order, loads
+included (section 6.2), so only the youngest writer matters.
+
+* A multiply-add stalls until every operand register that its lanes read
+  (A, B and C in both pipes) is at distance 6 or more from its writer.
+* A store stalls until its source register in both pipes is at distance 9
+  or more.
+* Any instruction that reads or writes a register whose youngest writer is a
+  load with no write cycle yet stalls until that cycle is set.
+
+A write that targets one pipe sets only that pipe's scoreboard entry, so a
+primary-only write never steers a secondary bypass.
+
+5.4 Issue
+---------
+
+Each thread has a 4-entry instruction queue behind the IN registers. DEC
+issues at most one instruction a cycle, the oldest of one thread. When the
+oldest instructions of both threads can issue, the thread that did not issue
+last is chosen. A load-write slot (section 6.2) takes precedence over issue.
+
+6 Loads
+=======
+
+6.1 Load return
+---------------
+
+Loads and stores are predecoded at IN into a FIFO for each thread that holds
+their kind and target. A load return (``ld_valid``, ``ld_thread``,
+``ld_data``) is registered, matched with the oldest load of its thread whose
+data has not arrived, swapped by that load's kind, and sent to each lane's
+8-entry load buffer. A return for a thread with no load outstanding is
+dropped and sets that thread's dropped-return bit in the STATUS register. A
+load is outstanding from the cycle after it is presented at ``iss_instr``
+until its data is presented, so its data may be presented in the cycle after
+the load at the earliest.
+
+6.2 Load write slot
+-------------------
+
+A load takes an issue slot at DEC whether or not its data has arrived. If
+the data has arrived, the load is written in that slot, exactly as a
+multiply-add issued in it would be. Otherwise its write cycle is left open,
+and when the data arrives the issue unit inserts a load-write slot at DEC, in
+which no instruction issues, and writes the load there. Because every write
+is tied to a DEC slot, writes to the register file keep DEC order, and a load
+can never be overwritten by an older multiply-add.
+
+A load returns its credit when its data is written. This bounds the loads in
+flight by the eight credits of both threads together, which the 8-entry load
+buffer matches.
+
+7 Stores
+========
+
+A store reads its source register at DST, holds the data in the lane's store
+register and sends it to the store merge in the east channel. The store merge
+has a 4-entry FIFO for each row of lanes and a 2-entry output buffer on the
+store bus. The issue unit counts six store entries from DEC until the bus
+accepts the store, and a store stalls at DEC while all six are taken. With
+``st_ready`` high, stores sustain one a cycle.
+
+The store bus is valid/ready. A store is accepted on a rising edge of ``clk``
+at which ``st_valid`` and ``st_ready`` are both high. While ``st_valid`` is
+high and ``st_ready`` is low, ``st_valid``, ``st_thread``, ``st_data`` and
+``st_byte_en`` hold their values. Stores leave in DEC order.
+
+8 Credits and completion
+========================
+
+The core holds credits for each thread and may present an instruction only
+with a credit of its thread. After reset the core holds none. The unit
+returns four credits for each thread once it has the rounding modes (section
+10), one pulse of ``iss_credit[t]`` per credit and at most one a cycle for each
+thread. A multiply-add, a store and a reserved instruction return their credit
+when they issue at DEC. A load returns its credit when its data is written to
+the register file.
+
+``cmp_valid`` pulses once for each multiply-add, in DEC order, with the
+instruction's thread on ``cmp_thread``. Loads, stores and reserved
+instructions give no completion. A multiply-add's flags are in the sticky
+flag register, as seen by APB, no later than its completion (section 9).
+
+9 APB registers
+===============
+
+The APB3 slave has a 12-bit byte address and 32-bit data. It inserts wait
+states only where this section says so. An access to any other address, or
+with ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` high, reads
+zero and has no effect.
+
+======= ======== ====== =========================================================
+Offset  Name     Access Fields
+======= ======== ====== =========================================================
+0x000   MODE     RW     [1:0] rounding mode of thread 0, [3:2] of thread 1
+0x004   FLAGS0   RW1C   [4:0] sticky flags of thread 0
+0x008   FLAGS1   RW1C   [4:0] sticky flags of thread 1
+0x00C   STATUS   RW1C   [0] dropped return, thread 0; [1] dropped return,
+                        thread 1; [8] core ready (read only)
+======= ======== ====== =========================================================
+
+All fields reset to zero. Core ready is set while the core domain is out of
+reset and holds the rounding modes.
+
+The rounding modes and the flags cross between the APB and core domains
+through a four-phase handshake with 2-flop synchronizers. The handshake runs
+continuously: each round trip carries both modes to the core domain and
+brings back the flags and dropped-return bits that the core domain has
+gathered since the previous round trip.
+
+* A write to MODE, and every access to FLAGS0, FLAGS1 and STATUS, holds
+  ``apb_pready`` low until a round trip that started after the access began
+  has completed. A MODE write has then reached the core domain, and a flag
+  read sees the flags of every multiply-add that completed before the access
+  began.
+* While the core domain is in reset, these accesses complete without that
+  wait.
+* A write of ones to FLAGS0, FLAGS1 or STATUS clears those bits after the
+  flags of that round trip have been merged, so a clear never removes a flag
+  raised after the access began, and never lets an older one reappear.
+
+A multiply-add uses the rounding mode that its thread had in the core domain
+when it issued at DEC. An instruction presented at ``iss_instr`` after a MODE
+write has completed uses the new mode. One presented before that may use
+either mode.
+
+10 Resets
+=========
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are
+active low, asserted asynchronously and released through a 2-flop
+synchronizer in their own domain. The lanes take a registered synchronous
+reset from the top.
+
+A core reset alone clears the queues, credits, scoreboards, pipelines, load
+and store buffers, the load and store FIFOs, completion and the core domain's
+copy of the rounding modes. It does not clear the register file or any APB
+register. The core's own FPU interface takes the same reset, so the core
+holds no credits, outstanding loads or expected stores afterwards. While the
+core domain is in reset, ``iss_credit``, ``st_valid`` and ``cmp_valid`` are
+low, and ``iss_valid`` and ``ld_valid`` are ignored. After release the core
+domain first receives both rounding modes through the handshake and only then
+returns its credits.
+
+A load return presented in the first four cycles after ``rst_n`` rises is
+dropped, and whether it sets its dropped-return bit is free. A later return
+with no load outstanding is dropped and sets the bit.
+
+An APB reset alone sets MODE, FLAGS0, FLAGS1 and STATUS to zero. The core
+domain keeps running and takes the reset rounding modes through the next
+round trip, as after a write. Flags gathered in the core domain and not yet
+carried across are delivered after the APB domain leaves reset. ``apb_pready``
+is low while the APB domain is in reset, so an access that starts in the
+first cycle after ``apb_presetn`` rises is held until the domain has left
+reset and then completes normally.
+
+11 Modes
+========
+
+The design has two modes. In ``func`` the core clock ``clk`` runs at
+1.111 ns (a quarter of the node's 3.6 GHz memory clock) and ``apb_pclk`` at
+10 ns, asynchronous to it. In ``shift`` both clocks run at 10 ns and
+``scan_en`` is 1. Scan uses ASAP7 ``SDFHx1`` flip-flops inserted after the
+floorplan. Each lane has its own scan ports. Clock gates are ``ICGx1`` cells
+behind one wrapper, with their test enable on ``scan_en``.
+
+12 Lane partition
+=================
+
+12.1 Lane ports
+---------------
+
+The lane's ports are listed below. Cycle names are those of section 5.1 for
+the instruction that uses the port. Every control input is registered at the
+lane's pin, except the read addresses and read enables, which run
+unregistered into the macros and are latched by them at the edge that ends
+DST.
+
+=================== ===== ====== ======== ==================================================
+Port                Dir   Width  Cycle    Meaning
+=================== ===== ====== ======== ==================================================
+``clk``             in    1               core clock
+``rst``             in    1               synchronous reset, active high, registered in the top
+``ctl_rd_addr_a``   in    6      DST      read address {thread, register} of port A
+``ctl_rd_addr_b``   in    6      DST      read address of port B
+``ctl_rd_addr_c``   in    6      DST      read address of port C
+``ctl_rd_addr_s``   in    6      DST      read address of the store port
+``ctl_rd_en_a``     in    1      DST      read enable of port A (and likewise _b, _c, _s)
+``ctl_valid``       in    1      DST      a multiply-add executes in this lane and writes T
+``ctl_load``        in    1      DST      this slot writes load data to T
+``ctl_ld_slot``     in    3      DST      load buffer entry that holds that data
+``ctl_wr_addr``     in    6      DST      write address {thread, T}
+``ctl_neg_prod``    in    1      DST      negate the product (form applied)
+``ctl_neg_add``     in    1      DST      negate the addend
+``ctl_rnd``         in    2      DST      rounding mode
+``ctl_byp_a``       in    2      DST      X1 source of operand A (and likewise _b, _c)
+``ctl_store``       in    1      DST      load the store register at the end of RD
+``xop_a_out``       out   64     X1       operand A after the bypass, to the crossbar
+``xop_c_out``       out   64     X1       operand C after the bypass, to the crossbar
+``xop_a_in``        in    64     X1       multiplier from the crossbar
+``xop_c_in``        in    64     X1       addend from the crossbar
+``ld_valid``        in    1      any      write ``ld_data`` into load buffer entry ``ld_slot``
+``ld_slot``         in    3      any      load buffer entry
+``ld_data``         in    64     any      load doubleword
+``st_data``         out   64     from X1  store register, held until the next store
+``flg_raised``      out   5      WB       flags of the result being written, else zero
+``scan_en``         in    1               scan enable
+``scan_in``         in    2               scan chain inputs
+``scan_out``        out   2               scan chain outputs
+=================== ===== ====== ======== ==================================================
+
+The bypass codes select the X1 operand as follows.
+
+===== =========================
+Code  Source
+===== =========================
+0     register file (operand register)
+1     write-data register
+2     first delay register
+3     second delay register
+===== =========================
+
+12.2 Lane operation
+-------------------
+
+At the end of RN the write-data register is loaded with the multiply-add
+result when ``ctl_valid`` was set for the slot, or with the load buffer entry
+``ctl_ld_slot`` when ``ctl_load`` was set, together with its write address and
+enable. In WB the four macros are written from it. The write-data register
+shifts into the first and then the second delay register every cycle, so the
+bypass sources always hold the last three write slots. ``flg_raised`` shows the
+flags of a multiply-add result during WB, and zero in a load-write slot or an
+empty one.
+
+The lane copies each bypass code into one register for each 16-bit group of
+its operand at the end of RD, so the 1,536 select bits of the eight lanes are
+driven locally.
+
+A load buffer entry is written at the end of the cycle in which ``ld_valid``
+is high. The top never reuses an entry before its data has been loaded into
+the write-data register.
+
+The store register is loaded at the end of RD of a store and holds its value
+until the next store.
+
+13 Top-level ports
+==================
+
+The top level's ports are listed below with ``LANES`` = 4. Inputs are
+sampled and outputs change on the rising edge of their clock.
+
+=================== ===== ====== ========== ==============================================
+Port                Dir   Width  Clock      Meaning
+=================== ===== ====== ========== ==============================================
+``clk``             in    1                 core clock
+``rst_n``           in    1                 core domain reset, active low
+``iss_valid``       in    1      clk        an instruction is presented
+``iss_instr``       in    32     clk        instruction (section 3.1)
+``iss_thread``      in    1      clk        its thread
+``iss_credit``      out   2      clk        one credit returned, bit t for thread t
+``ld_valid``        in    1      clk        a load return is presented
+``ld_thread``       in    1      clk        its thread
+``ld_data``         in    512    clk        doublewords 0 to 7
+``st_valid``        out   1      clk        a store is presented
+``st_thread``       out   1      clk        its thread
+``st_data``         out   512    clk        doublewords 0 to 7
+``st_byte_en``      out   64     clk        byte enables
+``st_ready``        in    1      clk        the store queue accepts
+``cmp_valid``       out   1      clk        a multiply-add has completed
+``cmp_thread``      out   1      clk        its thread
+``apb_pclk``        in    1                 APB clock
+``apb_presetn``     in    1                 APB domain reset, active low
+``apb_psel``        in    1      apb_pclk   APB3 select
+``apb_penable``     in    1      apb_pclk   APB3 enable
+``apb_pwrite``      in    1      apb_pclk   APB3 write
+``apb_paddr``       in    12     apb_pclk   byte address
+``apb_pwdata``      in    32     apb_pclk   write data
+``apb_prdata``      out   32     apb_pclk   read data
+``apb_pready``      out   1      apb_pclk   transfer done
+``apb_pslverr``     out   1      apb_pclk   transfer error
+``scan_en``         in    1                 scan enable
+``scan_in``         in    8                 scan chain inputs
+``scan_out``        out   8                 scan chain outputs
+=================== ===== ====== ========== ==============================================
