@@ -386,8 +386,10 @@ gathered since the previous round trip.
 * While the core domain is in reset, these accesses complete without that
   wait.
 * A write of ones to FLAGS0, FLAGS1 or STATUS clears those bits after the
-  flags of that round trip have been merged, so a clear never removes a flag
-  raised after the access began, and never lets an older one reappear.
+  flags of its round trip have been merged, so no flag of a multiply-add that
+  completed before the access began survives the clear. A flag raised while
+  the access is in progress may be cleared or kept. A flag raised after the
+  access has completed is always kept.
 
 A multiply-add uses the rounding mode that its thread had in the core domain
 when it issued at DEC. An instruction presented at ``iss_instr`` after a MODE
@@ -552,3 +554,111 @@ Port                Dir   Width  Clock      Meaning
 ``scan_in``         in    8                 scan chain inputs
 ``scan_out``        out   8                 scan chain outputs
 =================== ===== ====== ========== ==============================================
+
+14 Floorplan
+============
+
+The die is about twice as wide as it is tall. The lanes stand in two rows of
+``LANES``, the primary lanes in the north row and the secondary lanes in the
+south row, so each partner pair faces across the centre channel. The north
+row is the lane master mirrored about the x axis (MX), which turns the inner
+edges of both rows toward the centre channel, so the crossbar wires run
+straight across it.
+
+The channels hold the top's logic as follows. Every channel is at most
+12 um wide.
+
+================== ========= ===================================================
+Region             Width     Contents
+================== ========= ===================================================
+West channel       12 um     issue, hazard, load port registers and swap
+North channel      12 um     primary-row load and store doublewords, that row's
+                             store FIFO at its east end, APB unit
+Centre channel     12 um     crossbar, control distribution, clock trunk
+South channel      12 um     secondary-row load and store doublewords, that
+                             row's store FIFO at its east end, scan pins
+East channel       12 um     store merge, output buffer and registers,
+                             completion
+Between columns    8 um      router access to the lane abstracts, no logic
+================== ========= ===================================================
+
+The pins of the top are placed by interface: clock, reset, issue and load
+return on the west edge (clock, reset and issue at its centre), store bus in
+the north half of the east edge, completion at the south end of the east
+edge, APB on the north edge and scan on the south edge. Each store output
+register is placed in the east channel halfway between its pin in the north
+half and the pin that the same bit takes in the south half after the
+revised chip-top floorplan, in pin order. Every output wire is then about a
+quarter of the die height in both revisions, and the busiest horizontal cut
+of the east channel carries about 550 wires against about 770 vertical
+tracks on M3, M5 and M7.
+
+A lane has its ``xop_``, ``ctl_`` and ``clk`` pins on its inner edge (north
+in the master), with ``clk`` at the middle, and its ``ld_``, ``st_``,
+``flg_`` and ``scan_`` pins on its outer edge, so the 512-bit buses never use
+the centre channel. Its four macros stand in two stacks of two against its
+west and east edges near the inner edge, with their pins facing inward to the
+operand registers. The multiply-add pipeline runs toward the outer edge and
+folds back, so the result register lies near the register file.
+
+The lane outline is sized for 50% utilization after routing. Scan, taps,
+macro hold buffers and repair add 10 to 20% to the synthesized area, so the
+first synthesis lands near 42%. Lanes route on M1 to M6. The top routes on
+M1 to M7 and crosses the lanes only on M7, which runs north to south.
+
+15 Clocks
+=========
+
+``clk`` enters at the centre of the west edge. The top's tree runs a trunk
+along the centre channel to each lane's ``clk`` pin and balances the channel
+registers to the lanes' own insertion delay. Skew is held to 100 ps across
+the hierarchy. ``apb_pclk`` enters on the north edge and clocks only the APB
+unit. Every register outside the reset synchronizers has a synchronous reset
+or none, because the ASAP7 scan flip-flop has no asynchronous reset.
+
+16 Power
+========
+
+Lanes use M1 and M2 rails with M5 and M6 straps, and bring VDD and VSS out as
+M6 pins. Each macro's M4 supply stripes are joined to the lane straps by a
+macro grid. The top has M8 and M9 straps over the whole die, stacked down to
+the lanes' M6 pins and to the channels' own M5 and M6 straps. IR analysis
+takes 1.5 mW for each macro. The 3% static drop is shared out as 1.0% within
+a lane, measured from its pins, and 2.0% at the top, measured from feed
+points at bump sites on M9, each rail on a 50 um pitch.
+
+17 Timing budgets
+=================
+
+The period is 1,111 ps. With 33 ps of setup uncertainty and the 5% late
+derate, a register-to-register path has about 1,020 ps of cell and wire
+delay. Port budgets are shares of the period taken outside the block,
+measured from the mean clock arrival at the registers.
+
+================================= =============== =====================
+Path                              Outside share   Left inside
+================================= =============== =====================
+``iss_`` inputs, ``iss_credit``   45%             578 ps
+``ld_`` inputs                    40%             634 ps
+``st_``, ``cmp_`` outputs         42%             611 ps
+``st_ready`` input                42%             611 ps
+``apb_`` inputs and outputs       50% of 10 ns    4,967 ps
+other ports                       50%             522 ps
+================================= =============== =====================
+
+The inside figures are after the 33 ps of uncertainty and before derate.
+
+Every port connects straight to a register beside its pin, except
+``st_ready``, which must act in the cycle it arrives. It drives the output
+buffer's advance and the load enables of the roughly 580 store output
+registers through a buffer tree inside its budget, and only a registered
+copy returns store entries to the issue unit.
+
+The lane's ports are budgeted inside the top's cycles. The control inputs
+that are registered at the lane pin have the rest of DST. The read
+addresses run from the DEC registers to the macros' input latches in about
+480 ps, the macro's 50 ps of setup included. The cross operand leaves one
+lane from its operand register and bypass multiplexer, passes the crossbar
+and enters the partner's Booth recoding in one cycle of about 600 ps in RVT.
+The load and store doublewords have a full cycle each for up to about 540 um
+of wire, repeated every 80 to 100 um.

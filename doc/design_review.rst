@@ -1,0 +1,86 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan review and their coverage
+.. ---------------------------------------------------------------------------
+
+==============================
+Drumlin-FPU design review
+==============================
+
+1 Method
+========
+
+The plan was reviewed against the requirements by reading only, with
+concrete cases worked through it step by step: ordinary operation, limits,
+errors and resets, and the budgets of area, pins, timing, clocks and power.
+Each finding below has a failing case that was shown on the plan as it stood,
+and the fix that the specification now carries. A later change to the
+architecture is reviewed the same way.
+
+2 Findings
+==========
+
+The table lists every finding with its severity, the fix, and the testbench
+run or flow run that covers it. Bench runs are named as the testbench names
+them (``tb`` is the top testbench, ``lane`` the lane testbench).
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-1    high     A consumer whose read falls on the     One write-data register for results    ``tb`` run ``bypass`` (distances 1 to 12,
+                 edge that writes its producer's        and loads with two delay registers,    A, B and C, both pipes, load-use and
+                 result reads the old word (issue       all three bypass sources at X1. A      stores at each distance); ``lane`` run
+                 distance 8, as in an 8-accumulator     store waits until its read edge        ``bypass`` (same-edge read returns the
+                 loop). Loads had the same hole.        follows the write edge. The macro      old word)
+                                                        model returns the old word.
+DR-2    high     A registered ``st_ready`` takes a      ``st_ready`` drives the output         ``tb`` run ``stores`` (ready toggled every
+                 store twice and shifts every later     buffer's advance and the output        cycle and at random, each store checked
+                 store by one.                          registers' enables directly. Only a    once and in order); sign-off timing of
+                                                        registered copy returns entries.       ``st_ready``
+DR-3    high     A 2-entry store buffer held from       Six store entries counted from DEC     ``tb`` runs ``stores`` and ``bypass``
+                 issue to acceptance puts the third     to acceptance, a 4-entry FIFO for      (issue-to-data cycles of unstalled
+                 of three stores at cycle 10.           each row and a 2-entry output buffer.  stores at most 6, sustained rate)
+DR-4    high     WAW stalls and one shared queue hold   In-order writes, a youngest-writer     ``tb`` runs ``workload`` (figure
+                 two threads repeating one target to    scoreboard, a queue and four credits   ``fma_per_cycle``) and ``threads``
+                 about 1.8 multiply-adds a cycle.       for each thread.                       (second thread's rate beside a
+                                                                                               dependent one)
+DR-5    medium   Load data that arrives before its      Loads are predecoded at IN into a      ``tb`` run ``loads`` (returns one cycle
+                 load reaches DEC has no kind, and an   FIFO for each thread. A load's write   after issue, long after, and while the
+                 early write breaks an older reader.    is tied to a DEC slot.                 load is held behind a hazard)
+DR-6    high     A core reset alone leaves a load       ``rst_n`` also resets the core's FPU   ``tb`` run ``core_reset`` (reset in
+                 return in flight, and every later      interface. A return with no load       mid-traffic, ``ld_valid`` in the first
+                 load takes the previous one's data.    outstanding is dropped and recorded.   cycle after release)
+DR-7    high     After a core reset alone the core      After release the core domain takes    ``tb`` run ``core_reset`` (mode RTZ,
+                 domain has no rounding mode while      both modes through the handshake and   reset, first instruction after release
+                 APB still shows the old one.           only then returns credits.             checked for RTZ)
+DR-8    medium   A read address registered at the       Read addresses and enables run         ``tb`` runs ``bypass`` and ``stores``
+                 lane moves completion to cycle 12      unregistered from the DEC registers    (latencies 11 and 5); placed timing of
+                 and store data to cycle 6.             to the macro pins.                     the DEC-to-macro path (runs/)
+DR-9    high     A lane sized to 50% at synthesis       The outline is sized for 50% after     Floorplan check of the placed and
+                 ends at 54 to 61% after scan, taps,    routing, about 42% at synthesis.       routed lane (utilization)
+                 hold buffers and repair.
+DR-10   medium   With ``LANES`` = 3 and square lanes    The lane outline is chosen together    Trial synthesis record in runs/ with
+                 the die is 1.4 to 1, and the           with ``LANES``, and the throughput     the cell count and the choice of
+                 throughput goal is missed.             target is 2 x ``LANES``.               ``LANES``
+DR-11   high     Store output registers all at          Each output register sits halfway      Global route of the top without
+                 mid-height need about 800 wires        between its base and ECO pins, in      overflow in the east channel, with
+                 across a 12 um channel of about 770    pin order, so the busiest cut          the base and the ECO pin sets
+                 tracks.                                carries about 550.
+DR-12   high     A load to R5 issued right after a      Every register-file write, a load's    ``tb`` run ``loads`` (a multiply-add
+                 multiply-add to R5 could take an       included, is tied to a DEC slot, so    writing R5 followed at once by a load
+                 earlier free write-back cycle, and     writes keep DEC order.                 to R5 with its data already returned,
+                 the older multiply-add would then                                             and the reverse order, each result
+                 overwrite the loaded value.                                                   stored)
+DR-13   medium   A flag read started after a            Flag and status accesses hold          ``tb`` run ``apb`` (a flag read right
+                 completion can return before the       ``apb_pready`` low until a round trip  after ``cmp_valid`` of a flag-raising
+                 flag has crossed to the APB domain,    that began after the access has        instruction, and a clear against a
+                 and a later clear can be undone.       completed, except in core reset.       flag raised during the access)
+======= ======== ====================================== ====================================== ===========================================
+
+The review also worked through these and found them sound: the 11-cycle
+completion and 5-cycle store latencies, the port budgets of 578, 634 and 611
+ps (545 and 500 ps after the ECO), about 260 wires against about 430 tracks
+in the north and south channels, the crossbar wires straight across the
+centre channel, the 1,536 bypass select bits, the cross-operand cycle at 600
+to 650 ps in RVT, the ECO's instance count (about 580 port buffers and their
+repeaters), and the size of each level for sign-off.
