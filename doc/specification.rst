@@ -192,12 +192,18 @@ are these.
   order whatever the addend is (a quiet NaN addend included), and for the sum
   of infinities of opposite sign. A quiet NaN operand otherwise gives the
   default NaN with no flag.
-* Tininess is detected after rounding. UF is raised only when the result is
-  tiny and inexact, so UF always comes with NX.
-* An overflow gives infinity or the largest finite number by the rounding
-  mode, with OF and NX.
+* Tininess is detected after rounding, that is, when the result rounded to
+  53 bits with an unbounded exponent range is below 2\ :sup:`-1022` in
+  magnitude. UF is raised only when the result is tiny and inexact, so UF
+  always comes with NX.
+* Overflow is judged on the result rounded with an unbounded exponent range.
+  It gives infinity or the largest finite number by the rounding mode, with
+  OF and NX. In a directed mode a sum beyond the largest finite number that
+  rounds back to it raises NX only.
 * An exact zero sum of a zero product and a zero addend of the same sign has
-  that sign. Every other exact zero sum is +0, or -0 in RDN.
+  that sign. Every other exact zero sum is +0, or -0 in RDN. The signs are
+  taken after the negations.
+* A lane whose pipe is not selected by the instruction raises no flags.
 
 5 Pipeline
 ==========
