@@ -272,10 +272,12 @@ register.
 5.3 Hazards
 -----------
 
-The issue unit keeps a scoreboard for each pipe and thread over the 32
-registers, with the youngest scheduled writer of each register and the cycle
-of its write. Writes to the register file happen in DEC order, loads
-included (section 6.2), so only the youngest writer matters.
+The issue unit tracks, for each pipe and thread, the youngest scheduled
+writer of each register and the cycle of its write. It does so by comparing
+the candidate's registers with the write addresses of the eight slots in
+flight from DST to RN, and with the thread's loads that still wait for a write
+slot. Writes to the register file happen in DEC order, loads included (section
+6.2), so only the youngest writer matters.
 
 * A multiply-add stalls until every operand register that its lanes read
   (A, B and C in both pipes) is at distance 6 or more from its writer.
@@ -350,7 +352,8 @@ returns four credits for each thread once it has the rounding modes (section
 10), one pulse of ``iss_credit[t]`` per credit and at most one a cycle for each
 thread. A multiply-add, a store and a reserved instruction return their credit
 when they issue at DEC. A load returns its credit when its data is written to
-the register file.
+the register file. The pulse comes in the cycle after the event, or later
+when another credit of the same thread is being returned.
 
 ``cmp_valid`` pulses once for each multiply-add, in DEC order, with the
 instruction's thread on ``cmp_thread``. Loads, stores and reserved
