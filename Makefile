@@ -1,0 +1,145 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Synthesis and layout of the lane and the top
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+THREADS ?= 8
+BUILD   := build
+
+.PHONY: FORCE synth-lane floorplan-lane place-lane check-floorplan-lane \
+        image-lane early-lane synth-top
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VTS          := RVT LVT
+
+# SS corner. The standard cells come first for their units (ps, fF), and the
+# register-file macro last.
+SS_LIBS := $(foreach vt,$(VTS), \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+           $(LIB_DIR)/fakeregfile_64x64.lib
+
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# The platform's congestion list, flops without a scan twin, falling-edge
+# flops and clock gates. The layout may size scan flops (SDFH*).
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* ICG*
+
+# Synthesis maps every plain flop to DFFHQNx1, whose scan twin SDFHx1
+# replaces it after the floorplan.
+SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE)) DFFHQNx2_* DFFHQNx3_* SDF*
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its input files and settings, and is
+# rewritten only when they change, so a stage reruns on content, not dates.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_DIR := $(BUILD)/synth
+
+LANE_RTL := rtl/fpu_lane.v $(sort $(wildcard rtl/fpu_lane_*.v rtl/fpu_fma*.v)) \
+            rtl/fpu_regfile.v rtl/fpu_clock_gate.v
+TOP_RTL  := $(sort $(wildcard rtl/*.v))
+
+# Run synthesis for TOP ($1) from sources ($2), constraints ($3) and black
+# boxes ($4) into the folder of the target.
+define synthesize
+	SYNTH_SOURCES="$(2)" SYNTH_SDC="$(3)" SYNTH_BLACKBOXES="$(4)" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_RUN) $(1) $(@D) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+endef
+
+$(SYNTH_DIR)/fpu_lane/inputs.sha256: FORCE
+	$(call hash_inputs,$(LANE_RTL) constraints/fpu_lane.sdc tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
+
+$(SYNTH_DIR)/fpu_lane/fpu_lane.v: $(SYNTH_DIR)/fpu_lane/inputs.sha256
+	$(call synthesize,fpu_lane,$(LANE_RTL),constraints/fpu_lane.sdc,)
+
+$(SYNTH_DIR)/drumlin_fpu/inputs.sha256: FORCE
+	$(call hash_inputs,$(TOP_RTL) constraints/drumlin_fpu.sdc tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
+
+# The lanes are hardened apart and stay black boxes here
+$(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v: $(SYNTH_DIR)/drumlin_fpu/inputs.sha256
+	$(call synthesize,drumlin_fpu,$(TOP_RTL),constraints/drumlin_fpu.sdc,fpu_lane)
+
+# Sign-off reads the lane's netlist beside its layout
+$(BUILD)/fpu_lane/synth.v: $(SYNTH_DIR)/fpu_lane/fpu_lane.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+synth-lane: $(BUILD)/fpu_lane/synth.v
+synth-top:  $(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v
+
+# ---------------------------------------------------------------------------
+# Lane layout
+# ---------------------------------------------------------------------------
+
+LANE_FLOW_DIR := flow/fpu_lane
+LANE_WORK     := $(CURDIR)/$(BUILD)/fpu_lane
+LANE_RESULTS  := $(LANE_WORK)/results/asap7/fpu_lane/base
+LANE_FLOW      = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW_DIR)/config.mk \
+                 WORK_HOME=$(LANE_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+LANE_FLOORPLAN_HOOKS := $(addprefix $(LANE_FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
+LANE_PLACE_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,scan_stitch.tcl place_def.tcl)
+
+# Floorplan: outline, pins, scan flops, macros, taps and power grid
+$(LANE_WORK)/floorplan.sha256: $(SYNTH_DIR)/fpu_lane/fpu_lane.v FORCE
+	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/config.mk $(LANE_FLOORPLAN_HOOKS),$(FLOW_DONT_USE))
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_WORK)/floorplan.sha256
+	@mkdir -p $(LANE_RESULTS)
+	cp $(SYNTH_DIR)/fpu_lane/fpu_lane.v $(LANE_RESULTS)/1_2_yosys.v
+	cp constraints/fpu_lane.sdc $(LANE_RESULTS)/1_2_yosys.sdc
+	$(LANE_FLOW) do-1_synth do-floorplan
+
+# Placement: global placement, chain stitching, pins, repair and legalization
+$(LANE_WORK)/place.sha256: $(LANE_WORK)/floorplan.sha256 FORCE
+	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk $(LANE_PLACE_HOOKS),)
+
+$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def &: $(LANE_WORK)/place.sha256 $(LANE_RESULTS)/2_floorplan.odb
+	$(LANE_FLOW) do-place
+
+floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
+place-lane:     $(LANE_RESULTS)/3_place.odb
+
+check-floorplan-lane: $(LANE_RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --config $(LANE_FLOW_DIR)/config.mk \
+	    $(addprefix --lef ,$(LEFS))
+
+# Picture of the placed lane
+$(LANE_WORK)/fpu_lane_place.png: $(LANE_RESULTS)/3_place.def scripts/layout_image.tcl
+	LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_image.tcl > $(LANE_WORK)/layout_image.log 2>&1
+
+image-lane: $(LANE_WORK)/fpu_lane_place.png
+
+# Constraints and taps of the placed lane, ahead of routing
+early-lane: $(LANE_RESULTS)/3_place.def
+	signoff run signoff/fpu_lane.toml --early $<
