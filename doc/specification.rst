@@ -226,7 +226,7 @@ Cycle Stage Where                     Work
 3     RD    lane                      macro read data into operand registers
 4     X1    lane, crossbar, partner   bypass, cross select, Booth recoding
 5, 6  M1,M2 lane                      partial products, addend alignment
-7     AD    lane                      161-bit add, leading-zero anticipation
+7     AD    lane                      164-bit add, leading-zero anticipation
 8     NM    lane                      normalization
 9     RN    lane                      rounding, flags, write-data register
 10    WB    lane, top east            register-file write, completion register

@@ -110,7 +110,9 @@ module fpu_apb (
     reg  armed;
     reg  done;
 
-    wire ready      = access & ~apb_rst & (~waits | core_reset_seen | done);
+    reg  ready;
+    reg  error;
+
     wire complete   = access & ready;
     wire transfer   = apb_psel & ~started & ~apb_rst;
     wire mode_write = transfer & apb_pwrite & mapped & (index == MODE);
@@ -198,9 +200,28 @@ module fpu_apb (
         endcase
     end
 
-    assign apb_prdata  = mapped ? read_data : 32'd0;
+    // The response is registered one cycle ahead, because the port budgets
+    // leave no time for a path from apb_paddr to apb_pready. An access that
+    // needs no round trip still completes without a wait state.
+    reg [31:0] read_data_q;
+
+    always @(posedge apb_pclk) begin
+        if (apb_rst) begin
+            ready <= 1'b0;
+            error <= 1'b0;
+        end else begin
+            ready <= apb_psel & ~complete & (~waits | core_reset_seen | done);
+            error <= apb_psel & ~complete & ~mapped;
+        end
+    end
+
+    always @(posedge apb_pclk) begin
+        read_data_q <= mapped ? read_data : 32'd0;
+    end
+
+    assign apb_prdata  = read_data_q;
     assign apb_pready  = ready;
-    assign apb_pslverr = access & ~mapped;
+    assign apb_pslverr = error & ready;
 
     // ========================================================================
     // Core domain
