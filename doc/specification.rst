@@ -36,7 +36,7 @@ the pipeline are this design's own.
 Each of the two threads has 32 registers in each lane, so a register is
 named by thread, pipe, lane and register number (0 to 31). Each thread also
 has a rounding mode and five sticky exception flags, which are held in the
-APB registers (section 9).
+APB registers (interface specification, section 5).
 
 The register file is not cleared by any reset. A register holds an
 unknown value until it is written by a load or a multiply-add.
@@ -307,11 +307,8 @@ Loads and stores are predecoded at IN into a FIFO for each thread that holds
 their kind and target. A load return (``ld_valid``, ``ld_thread``,
 ``ld_data``) is registered, matched with the oldest load of its thread whose
 data has not arrived, swapped by that load's kind, and sent to each lane's
-8-entry load buffer. A return for a thread with no load outstanding is
-dropped and sets that thread's dropped-return bit in the STATUS register. A
-load is outstanding from the cycle after it is presented at ``iss_instr``
-until its data is presented, so its data may be presented in the cycle after
-the load at the earliest.
+8-entry load buffer. A return with no load outstanding is dropped
+(interface specification, section 3).
 
 6.2 Load write slot
 -------------------
@@ -338,72 +335,26 @@ store bus. The issue unit counts six store entries from DEC until the bus
 accepts the store, and a store stalls at DEC while all six are taken. With
 ``st_ready`` high, stores sustain one a cycle.
 
-The store bus is valid/ready. A store is accepted on a rising edge of ``clk``
-at which ``st_valid`` and ``st_ready`` are both high. While ``st_valid`` is
-high and ``st_ready`` is low, ``st_valid``, ``st_thread``, ``st_data`` and
-``st_byte_en`` hold their values. Stores leave in DEC order.
+The store bus protocol is in the interface specification, section 4.
 
 8 Credits and completion
 ========================
 
-The core holds credits for each thread and may present an instruction only
-with a credit of its thread. After reset the core holds none. The unit
-returns four credits for each thread once it has the rounding modes (section
-10), one pulse of ``iss_credit[t]`` per credit and at most one a cycle for each
-thread. A multiply-add, a store and a reserved instruction return their credit
-when they issue at DEC. A load returns its credit when its data is written to
-the register file. The pulse comes in the cycle after the event, or later
-when another credit of the same thread is being returned.
-
-``cmp_valid`` pulses once for each multiply-add, in DEC order, with the
-instruction's thread on ``cmp_thread``. Loads, stores and reserved
-instructions give no completion. A multiply-add's flags are in the sticky
-flag register, as seen by APB, no later than its completion (section 9).
+Each thread has four credits. A multiply-add, a store and a reserved
+instruction return theirs at DEC, and a load when its data is written, which
+bounds the loads in flight to the eight entries of a lane's load buffer. The
+completion register in the east channel gives one pulse for each multiply-add.
+The port rules are in the interface specification, section 2.
 
 9 APB registers
 ===============
 
-The APB3 slave has a 12-bit byte address and 32-bit data. It inserts wait
-states only where this section says so. An access to any other address, or
-with ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` high, reads
-zero and has no effect.
-
-======= ======== ====== =========================================================
-Offset  Name     Access Fields
-======= ======== ====== =========================================================
-0x000   MODE     RW     [1:0] rounding mode of thread 0, [3:2] of thread 1
-0x004   FLAGS0   RW1C   [4:0] sticky flags of thread 0
-0x008   FLAGS1   RW1C   [4:0] sticky flags of thread 1
-0x00C   STATUS   RW1C   [0] dropped return, thread 0; [1] dropped return,
-                        thread 1; [8] core ready (read only)
-======= ======== ====== =========================================================
-
-All fields reset to zero. Core ready is set while the core domain is out of
-reset and holds the rounding modes.
-
-The rounding modes and the flags cross between the APB and core domains
-through a four-phase handshake with 2-flop synchronizers. The handshake runs
-continuously: each round trip carries both modes to the core domain and
-brings back the flags and dropped-return bits that the core domain has
-gathered since the previous round trip.
-
-* A write to MODE, and every access to FLAGS0, FLAGS1 and STATUS, holds
-  ``apb_pready`` low until a round trip that started after the access began
-  has completed. A MODE write has then reached the core domain, and a flag
-  read sees the flags of every multiply-add that completed before the access
-  began.
-* While the core domain is in reset, these accesses complete without that
-  wait.
-* A write of ones to FLAGS0, FLAGS1 or STATUS clears those bits after the
-  flags of its round trip have been merged, so no flag of a multiply-add that
-  completed before the access began survives the clear. A flag raised while
-  the access is in progress may be cleared or kept. A flag raised after the
-  access has completed is always kept.
-
-A multiply-add uses the rounding mode that its thread had in the core domain
-when it issued at DEC. An instruction presented at ``iss_instr`` after a MODE
-write has completed uses the new mode. One presented before that may use
-either mode.
+The APB unit in the north channel holds the rounding modes, the sticky flags
+and the status of both threads. A four-phase handshake with 2-flop
+synchronizers runs continuously between the APB and core domains, carrying
+the modes to the core domain and the gathered flags and dropped-return bits
+back. The register map and the rules on wait states and ordering are in the
+interface specification, section 5.
 
 10 Resets
 =========
@@ -411,29 +362,8 @@ either mode.
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both are
 active low, asserted asynchronously and released through a 2-flop
 synchronizer in their own domain. The lanes take a registered synchronous
-reset from the top.
-
-A core reset alone clears the queues, credits, scoreboards, pipelines, load
-and store buffers, the load and store FIFOs, completion and the core domain's
-copy of the rounding modes. It does not clear the register file or any APB
-register. The core's own FPU interface takes the same reset, so the core
-holds no credits, outstanding loads or expected stores afterwards. While the
-core domain is in reset, ``iss_credit``, ``st_valid`` and ``cmp_valid`` are
-low, and ``iss_valid`` and ``ld_valid`` are ignored. After release the core
-domain first receives both rounding modes through the handshake and only then
-returns its credits.
-
-A load return presented in the first four cycles after ``rst_n`` rises is
-dropped, and whether it sets its dropped-return bit is free. A later return
-with no load outstanding is dropped and sets the bit.
-
-An APB reset alone sets MODE, FLAGS0, FLAGS1 and STATUS to zero. The core
-domain keeps running and takes the reset rounding modes through the next
-round trip, as after a write. Flags gathered in the core domain and not yet
-carried across are delivered after the APB domain leaves reset. ``apb_pready``
-is low while the APB domain is in reset, so an access that starts in the
-first cycle after ``apb_presetn`` rises is held until the domain has left
-reset and then completes normally.
+reset from the top. What each reset alone does at the ports is specified in
+the interface specification, section 6.
 
 11 Modes
 ========
@@ -527,42 +457,7 @@ until the next store.
 13 Top-level ports
 ==================
 
-The top level's ports are listed below with ``LANES`` = 4. Inputs are
-sampled and outputs change on the rising edge of their clock.
-
-=================== ===== ====== ========== ==============================================
-Port                Dir   Width  Clock      Meaning
-=================== ===== ====== ========== ==============================================
-``clk``             in    1                 core clock
-``rst_n``           in    1                 core domain reset, active low
-``iss_valid``       in    1      clk        an instruction is presented
-``iss_instr``       in    32     clk        instruction (section 3.1)
-``iss_thread``      in    1      clk        its thread
-``iss_credit``      out   2      clk        one credit returned, bit t for thread t
-``ld_valid``        in    1      clk        a load return is presented
-``ld_thread``       in    1      clk        its thread
-``ld_data``         in    512    clk        doublewords 0 to 7
-``st_valid``        out   1      clk        a store is presented
-``st_thread``       out   1      clk        its thread
-``st_data``         out   512    clk        doublewords 0 to 7
-``st_byte_en``      out   64     clk        byte enables
-``st_ready``        in    1      clk        the store queue accepts
-``cmp_valid``       out   1      clk        a multiply-add has completed
-``cmp_thread``      out   1      clk        its thread
-``apb_pclk``        in    1                 APB clock
-``apb_presetn``     in    1                 APB domain reset, active low
-``apb_psel``        in    1      apb_pclk   APB3 select
-``apb_penable``     in    1      apb_pclk   APB3 enable
-``apb_pwrite``      in    1      apb_pclk   APB3 write
-``apb_paddr``       in    12     apb_pclk   byte address
-``apb_pwdata``      in    32     apb_pclk   write data
-``apb_prdata``      out   32     apb_pclk   read data
-``apb_pready``      out   1      apb_pclk   transfer done
-``apb_pslverr``     out   1      apb_pclk   transfer error
-``scan_en``         in    1                 scan enable
-``scan_in``         in    8                 scan chain inputs
-``scan_out``        out   8                 scan chain outputs
-=================== ===== ====== ========== ==============================================
+The top-level ports are listed in the interface specification, section 1.
 
 14 Floorplan
 ============
