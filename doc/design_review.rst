@@ -54,7 +54,7 @@ DR-7    high     After a core reset alone the core      After release the core d
                  domain has no rounding mode while      both modes through the handshake and   reset, first instruction after release
                  APB still shows the old one.           only then returns credits.             checked for RTZ)
 DR-8    medium   A read address registered at the       Read addresses and enables run         ``tb`` runs ``bypass`` and ``stores``
-                 lane moves completion to cycle 12      unregistered from the DEC registers    (latencies 11 and 5); placed timing of
+                 lane moves completion to cycle 12      unregistered from the DEC registers    (latencies 11 and 6); placed timing of
                  and store data to cycle 6.             to the macro pins.                     the DEC-to-macro path (runs/)
 DR-9    high     A lane sized to 50% at synthesis       The outline is sized for 50% after     Floorplan check of the placed and
                  ends at 54 to 61% after scan, taps,    routing, about 42% at synthesis.       routed lane (utilization)

@@ -85,7 +85,7 @@ high and ``st_ready`` is low, ``st_valid``, ``st_thread``, ``st_data`` and
 
 A store's data and byte enables follow its kind (specification, section 3.4).
 Doublewords that a store does not drive are zero with their byte enables
-clear. An unstalled store presented in cycle 0 gives ``st_valid`` in cycle 5
+clear. An unstalled store presented in cycle 0 gives ``st_valid`` in cycle 6
 when the bus is idle and ``st_ready`` is high.
 
 5 APB registers

@@ -236,7 +236,10 @@ Cycle Stage Where                     Work
 An instruction that stalls in the queue or at DEC moves every later cycle by
 the length of the stall. The limits set by the core's scheduler are 12 cycles
 from issue to completion and 6 from issue of a store to its data, without
-contention. The unstalled figures are 11 and 5.
+contention. The unstalled figures are 11 and 6. The store path uses its
+spare cycle for a register on each row's doublewords on their way to the east
+channel, because the far lanes are about 370 um of wire from the store
+merge.
 
 5.2 Register file and bypass
 ----------------------------
@@ -329,11 +332,14 @@ buffer matches.
 ========
 
 A store reads its source register at DST, holds the data in the lane's store
-register and sends it to the store merge in the east channel. The store merge
+register and sends it to the store merge in the east channel, through one
+register on the way. The store merge
 has a 4-entry FIFO for each row of lanes and a 2-entry output buffer on the
 store bus. The issue unit counts six store entries from DEC until the bus
-accepts the store, and a store stalls at DEC while all six are taken. With
-``st_ready`` high, stores sustain one a cycle.
+accepts the store, and a store stalls at DEC while all six are taken. An
+entry that the bus gave back in the previous cycle counts as free. With
+``st_ready`` high, stores sustain one a cycle. The byte enables come from
+port registers, like the data.
 
 The store bus protocol is in the interface specification, section 4.
 

@@ -167,7 +167,8 @@ module fpu_issue #(
   wire [39:0]       recent_register;
   reg  [2:0]        store_entries;
 
-  wire store_full = (store_entries == 3'd6);
+  // An entry that the bus gave back in the previous cycle is free already.
+  wire store_full = (store_entries == 3'd6) & ~store_accepted;
 
   genvar t;
   generate

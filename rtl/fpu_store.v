@@ -59,6 +59,32 @@ module fpu_store #(
     end
 
     // ------------------------------------------------------------------------
+    // Row pipeline register
+    // ------------------------------------------------------------------------
+
+    // The far lanes' store doublewords need more than a cycle to reach the
+    // east channel, so every doubleword is registered once on its way. This
+    // takes the spare cycle of the store latency (6 against the limit of 6).
+    reg             landed_valid;
+    reg             landed_thread;
+    reg [1:0]       landed_kind;
+    reg [WIDTH-1:0] landed_data;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            landed_valid <= 1'b0;
+        end else begin
+            landed_valid <= data_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        landed_thread <= data_thread;
+        landed_kind   <= data_kind;
+        landed_data   <= lane_st_data;
+    end
+
+    // ------------------------------------------------------------------------
     // Row FIFOs
     // ------------------------------------------------------------------------
 
@@ -72,15 +98,15 @@ module fpu_store #(
     reg           spare_valid;
     wire          fifo_empty   = count == 3'd0;
 
-    // Next store for the output buffer, the FIFO head or else the one in X1
-    wire          source_valid = ~fifo_empty | data_valid;
+    // Next store for the output buffer, the FIFO head or else the landed one
+    wire          source_valid = ~fifo_empty | landed_valid;
     wire          take         = source_valid & ~spare_valid;
     wire          pop          = take & ~fifo_empty;
-    wire          push         = data_valid & (~fifo_empty | spare_valid);
+    wire          push         = landed_valid & (~fifo_empty | spare_valid);
 
-    wire [WIDTH-1:0] source_data    = fifo_empty ? lane_st_data
+    wire [WIDTH-1:0] source_data    = fifo_empty ? landed_data
                                                  : {secondary_row[read_pointer], primary_row[read_pointer]};
-    wire [2:0]       source_control = fifo_empty ? {data_thread, data_kind}
+    wire [2:0]       source_control = fifo_empty ? {landed_thread, landed_kind}
                                                  : control_row[read_pointer];
 
     always @(posedge clk) begin
@@ -105,9 +131,9 @@ module fpu_store #(
 
     always @(posedge clk) begin
         if (push) begin
-            primary_row[write_pointer]   <= lane_st_data[ROW-1:0];
-            secondary_row[write_pointer] <= lane_st_data[WIDTH-1:ROW];
-            control_row[write_pointer]   <= {data_thread, data_kind};
+            primary_row[write_pointer]   <= landed_data[ROW-1:0];
+            secondary_row[write_pointer] <= landed_data[WIDTH-1:ROW];
+            control_row[write_pointer]   <= {landed_thread, landed_kind};
         end
     end
 
@@ -140,24 +166,39 @@ module fpu_store #(
     // the head is held.
     reg             head_valid;
     reg             head_thread;
-    reg             head_pair;
     reg [WIDTH-1:0] head_data;
+    reg [63:0]      head_byte_en;
     reg             spare_thread;
     reg             spare_pair;
     reg [WIDTH-1:0] spare_data;
     reg             bus_accepted;
 
     wire head_load  = (~head_valid | st_ready) & (spare_valid | source_valid);
+    wire next_pair  = spare_valid ? spare_pair : source_pair;
+
+    // Byte enables of the next head, one port register each
+    reg [63:0] next_byte_en;
+
+    integer doubleword;
+
+    always @(*) begin
+        next_byte_en = 64'd0;
+        for (doubleword = 0; doubleword < 2 * LANES; doubleword = doubleword + 1) begin
+            next_byte_en[8*doubleword +: 8] = (doubleword % 2 == 0 || next_pair) ? 8'hff : 8'h00;
+        end
+    end
     wire spare_load = head_valid & ~st_ready & take;
 
     always @(posedge clk) begin
         if (rst) begin
             head_valid   <= 1'b0;
+            head_byte_en <= 64'd0;
             spare_valid  <= 1'b0;
             bus_accepted <= 1'b0;
         end else begin
             if (~head_valid | st_ready) begin
-                head_valid <= spare_valid | source_valid;
+                head_valid   <= spare_valid | source_valid;
+                head_byte_en <= (spare_valid | source_valid) ? next_byte_en : 64'd0;
             end
             spare_valid  <= head_valid & ~st_ready & (spare_valid | source_valid);
             bus_accepted <= head_valid & st_ready;
@@ -167,7 +208,6 @@ module fpu_store #(
     always @(posedge clk) begin
         if (head_load) begin
             head_thread <= spare_valid ? spare_thread : source_control[2];
-            head_pair   <= spare_valid ? spare_pair : source_pair;
             head_data   <= spare_valid ? spare_data : merged;
         end
         if (spare_load) begin
@@ -183,17 +223,15 @@ module fpu_store #(
 
     assign st_valid  = head_valid;
     assign st_thread = head_thread;
-    assign accepted  = bus_accepted;
+    assign accepted   = bus_accepted;
+    assign st_byte_en = head_byte_en;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_bus
             if (lane < LANES) begin : g_driven
                 assign st_data[128*lane +: 128]  = head_data[128*lane +: 128];
-                assign st_byte_en[16*lane +: 8]   = {8{head_valid}};
-                assign st_byte_en[16*lane+8 +: 8] = {8{head_valid & head_pair}};
             end else begin : g_unused
                 assign st_data[128*lane +: 128] = 128'd0;
-                assign st_byte_en[16*lane +: 16] = 16'd0;
             end
         end
     endgenerate
