@@ -22,3 +22,30 @@ FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A stand-alone script in the router's session
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# Clock tree options, ahead of the skew bound in ps. Unbounded, the tree
+# builder spends skew on data paths.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+EQUIV_EMPTY :=
+EQUIV_COMMA := ,
+EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
+
+# Flat reference of the RTL, run as
+#   $(call EQUIV_REFERENCE,TOP,LIBS,REMOVED_PORTS,OUTPUT,SOURCES)
+# The output's .boxes file holds the macros, which are compared at their pins.
+EQUIV_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) \
+                  $(addprefix --remove-port ,$(3)) --findings $(4).findings -o $(4) $(5)
+
+# Job file from a template, run as $(call EQUIV_JOB,TEMPLATE,LIBS) > JOB
+EQUIV_JOB = sed -e "s|@LIBERTY_FILES@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip \
+                $(foreach lib,$(2),'$(lib)')))|" -e "s|@THREADS@|$(THREADS)|" $(1)
+
+# Run as $(EQUIV_RUN) JOB from the job's folder. The checker refuses a path
+# through a symbolic link and inputs in its own folder, so the folder must be
+# the resolved one and the inputs one level below it.
+EQUIV_RUN = eqcheck --config
