@@ -9,7 +9,8 @@ THREADS ?= 8
 BUILD   := build
 
 .PHONY: FORCE synth-lane floorplan-lane place-lane check-floorplan-lane \
-        image-lane early-lane synth-top
+        image-lane early-lane synth-top cts-lane grt-lane route-lane final-lane \
+        views-lane
 
 # ---------------------------------------------------------------------------
 # Kit
@@ -104,10 +105,20 @@ LANE_FLOW_DIR := flow/fpu_lane
 LANE_WORK     := $(CURDIR)/$(BUILD)/fpu_lane
 LANE_RESULTS  := $(LANE_WORK)/results/asap7/fpu_lane/base
 LANE_FLOW      = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW_DIR)/config.mk \
-                 WORK_HOME=$(LANE_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+                 WORK_HOME=$(LANE_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+                 CTS_ARGS='$(LANE_CTS_ARGS)'
+
+# Clock skew bound of the lane's tree, in ps. Sign-off holds the registers
+# on port paths to within 5% of the period (55 ps) of the mean arrival, and
+# the bound leaves the rest to the macros and to routing.
+LANE_MAX_SKEW := 30
+LANE_CTS_ARGS := $(PNR_CTS_ARGS) $(LANE_MAX_SKEW)
 
 LANE_FLOORPLAN_HOOKS := $(addprefix $(LANE_FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
 LANE_PLACE_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,scan_stitch.tcl place_def.tcl)
+LANE_CTS_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,cts_pre.tcl cts_post.tcl report_lane.tcl)
+LANE_GRT_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,grt_post.tcl report_lane.tcl)
+LANE_FINAL_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,final_report.tcl report_lane.tcl)
 
 # Floorplan: outline, pins, scan flops, macros, taps and power grid
 $(LANE_WORK)/floorplan.sha256: $(SYNTH_DIR)/fpu_lane/fpu_lane.v FORCE
@@ -126,8 +137,79 @@ $(LANE_WORK)/place.sha256: $(LANE_WORK)/floorplan.sha256 FORCE
 $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def &: $(LANE_WORK)/place.sha256 $(LANE_RESULTS)/2_floorplan.odb
 	$(LANE_FLOW) do-place
 
+# Clock tree, macro clocks on the register tree, and repair at both corners
+$(LANE_WORK)/cts.sha256: $(LANE_WORK)/place.sha256 FORCE
+	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/config.mk $(LANE_CTS_HOOKS),$(LANE_CTS_ARGS))
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_WORK)/cts.sha256 $(LANE_RESULTS)/3_place.odb
+	$(LANE_FLOW) do-cts
+
+# Global route with repair
+$(LANE_WORK)/grt.sha256: $(LANE_WORK)/cts.sha256 FORCE
+	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk $(LANE_GRT_HOOKS),)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_WORK)/grt.sha256 $(LANE_RESULTS)/4_cts.odb
+	$(LANE_FLOW) do-5_1_grt
+
+# Detailed route and fill cells
+$(LANE_WORK)/route.sha256: $(LANE_WORK)/grt.sha256 FORCE
+	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk,)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_WORK)/route.sha256 $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Extraction, final reports, DEF, netlist and GDS. The register-file macros
+# are black boxes in the GDS.
+$(LANE_WORK)/finish.sha256: $(LANE_WORK)/route.sha256 FORCE
+	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk $(LANE_FINAL_HOOKS),)
+
+$(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.v \
+$(LANE_RESULTS)/6_final.spef &: $(LANE_WORK)/finish.sha256 $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW) do-finish
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.def
+	$(LANE_FLOW) do-gds
+
+# Sign-off reads these
+$(LANE_WORK)/final.%: $(LANE_RESULTS)/6_final.%
+	cp $< $@
+
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
 place-lane:     $(LANE_RESULTS)/3_place.odb
+cts-lane:       $(LANE_RESULTS)/4_cts.odb
+grt-lane:       $(LANE_RESULTS)/5_1_grt.odb
+route-lane:     $(LANE_RESULTS)/5_route.odb
+final-lane:     $(addprefix $(LANE_WORK)/final.,def gds v) $(BUILD)/fpu_lane/synth.v
+
+# ---------------------------------------------------------------------------
+# Lane views for the top
+# ---------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, from the
+# constraints without driving cells (LANE_VIEW). The abstract comes with the
+# slow view.
+LANE_VIEWS   := $(LANE_WORK)/views
+LANE_FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+
+define lane_view
+	@mkdir -p $(LANE_VIEWS)
+	LANE_VIEW=1 LANE_VIEW_CORNER=$(1) LANE_VIEW_LIBS="$(2)" LANE_VIEW_DIR=$(LANE_VIEWS) \
+	LANE_VIEW_DB=$(LANE_RESULTS)/6_final.odb LANE_VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
+	LANE_VIEW_SDC=$(CURDIR)/constraints/fpu_lane.sdc $(3) \
+	    $(PNR_RUN) $(LANE_FLOW_DIR)/views.tcl > $(LANE_VIEWS)/views_$(1).log 2>&1 \
+	    || { tail -n 30 $(LANE_VIEWS)/views_$(1).log; exit 1; }
+endef
+
+$(LANE_WORK)/views.sha256: $(LANE_WORK)/finish.sha256 FORCE
+	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/views.tcl,$(SS_LIBS) $(LANE_FF_LIBS))
+
+$(LANE_VIEWS)/fpu_lane_slow.lib $(LANE_VIEWS)/fpu_lane.lef &: $(LANE_WORK)/views.sha256 $(LANE_RESULTS)/6_final.odb
+	$(call lane_view,slow,$(SS_LIBS),LANE_VIEW_LEF=$(LANE_VIEWS)/fpu_lane.lef)
+
+$(LANE_VIEWS)/fpu_lane_fast.lib: $(LANE_WORK)/views.sha256 $(LANE_RESULTS)/6_final.odb
+	$(call lane_view,fast,$(LANE_FF_LIBS),)
+
+views-lane: $(addprefix $(LANE_VIEWS)/,fpu_lane.lef fpu_lane_slow.lib fpu_lane_fast.lib)
 
 check-floorplan-lane: $(LANE_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config $(LANE_FLOW_DIR)/config.mk \
@@ -138,8 +220,15 @@ $(LANE_WORK)/fpu_lane_place.png: $(LANE_RESULTS)/3_place.def scripts/layout_imag
 	LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_image.tcl > $(LANE_WORK)/layout_image.log 2>&1
 
-image-lane: $(LANE_WORK)/fpu_lane_place.png
+# Picture of the routed lane
+$(LANE_WORK)/fpu_lane_route.png: $(LANE_WORK)/final.def scripts/layout_image.tcl
+	LAYOUT_LEFS="$(LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_image.tcl > $(LANE_WORK)/layout_image_route.log 2>&1
+
+image-lane: $(LANE_WORK)/fpu_lane_place.png $(LANE_WORK)/fpu_lane_route.png
 
 # Constraints and taps of the placed lane, ahead of routing
 early-lane: $(LANE_RESULTS)/3_place.def
 	signoff run signoff/fpu_lane.toml --early $<
+include flow/drumlin_fpu/top.mk
+include scripts/ci.mk

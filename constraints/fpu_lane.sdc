@@ -37,14 +37,22 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Mode
 # ---------------------------------------------------------------------------
 
-# Scan enable is low in func and high in shift
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# The lane's timing views for the top leave scan enable free, so that one
+# model holds the arcs of both modes.
+if {![info exists ::env(LANE_VIEW)]} {
+    # Scan enable is low in func and high in shift
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # Port drivers and loads
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view written with a driving cell counts that cell into every arc,
+# clock latency included, so the views leave it to the top.
+if {![info exists ::env(LANE_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -16,21 +16,31 @@ export VERILOG_FILES       = $(REPO_DIR)/build/synth/fpu_lane/fpu_lane.v
 export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
 export SDC_FILE            = $(REPO_DIR)/constraints/fpu_lane.sdc
 
-# SS corner, RVT and LVT cells
+# RVT and LVT cells
 export CORNER        = WC
 export ASAP7_USE_VT  = RVT LVT
 
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
+# Setup is repaired at SS and hold at FF. The macro has a typical view only,
+# which serves both corners under the SDC's 10% derate.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The flow drops SDC_FILE after synthesis. The hooks behind the clock tree
+# read the constraints again from here.
+export LANE_SDC_FILE = $(SDC_FILE)
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# The core holds the cells at 42% of its free area as synthesized, which
-# leaves room for scan, repair and the clock tree to end near 50% after
-# routing. The macros add their own area (floorplan.tcl).
-export LANE_SYNTH_UTILIZATION = 0.42
+# The core holds the cells at 40% of its free area as synthesized, which
+# leaves room for scan, repair, hold buffers and the clock tree to end at or
+# under 50% after routing. The macros add their own area (floorplan.tcl).
+export LANE_SYNTH_UTILIZATION = 0.40
 
 # Margins and halos are 2.16 um, the least common multiple of the 0.27 um
 # row and the 0.048 um M4 pitch, so the core and macro edges fall on rows
@@ -69,6 +79,27 @@ export PLACE_DENSITY = 0.60
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_CONFIG_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(LANE_CONFIG_DIR)/place_def.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL, once the port budgets have been set
+# again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LANE_CONFIG_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(LANE_CONFIG_DIR)/cts_post.tcl
+
+# Hold is padded 15 ps past zero at FF. The lane reads a few ps worse inside
+# the top than alone, and the router's estimate is a few ps off extraction.
+export HOLD_SLACK_MARGIN = 15
+
+# ---------------------------------------------------------------------------
+# Route and finish
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(LANE_CONFIG_DIR)/grt_post.tcl
+export POST_FINAL_REPORT_TCL = $(LANE_CONFIG_DIR)/final_report.tcl
 
 # ---------------------------------------------------------------------------
 # GDS
