@@ -190,6 +190,7 @@ final-lane:     $(addprefix $(LANE_WORK)/final.,def gds v) $(BUILD)/fpu_lane/syn
 # slow view.
 LANE_VIEWS   := $(LANE_WORK)/views
 LANE_FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+LANE_TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
 
 define lane_view
 	@mkdir -p $(LANE_VIEWS)
@@ -201,7 +202,7 @@ define lane_view
 endef
 
 $(LANE_WORK)/views.sha256: $(LANE_WORK)/finish.sha256 FORCE
-	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/views.tcl,$(SS_LIBS) $(LANE_FF_LIBS))
+	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/views.tcl,$(SS_LIBS) $(LANE_FF_LIBS) $(LANE_TT_LIBS))
 
 $(LANE_VIEWS)/fpu_lane_slow.lib $(LANE_VIEWS)/fpu_lane.lef &: $(LANE_WORK)/views.sha256 $(LANE_RESULTS)/6_final.odb
 	$(call lane_view,slow,$(SS_LIBS),LANE_VIEW_LEF=$(LANE_VIEWS)/fpu_lane.lef)
@@ -209,7 +210,11 @@ $(LANE_VIEWS)/fpu_lane_slow.lib $(LANE_VIEWS)/fpu_lane.lef &: $(LANE_WORK)/views
 $(LANE_VIEWS)/fpu_lane_fast.lib: $(LANE_WORK)/views.sha256 $(LANE_RESULTS)/6_final.odb
 	$(call lane_view,fast,$(LANE_FF_LIBS),)
 
-views-lane: $(addprefix $(LANE_VIEWS)/,fpu_lane.lef fpu_lane_slow.lib fpu_lane_fast.lib)
+# Sign-off also times the top at the typical corner
+$(LANE_VIEWS)/fpu_lane_typical.lib: $(LANE_WORK)/views.sha256 $(LANE_RESULTS)/6_final.odb
+	$(call lane_view,typical,$(LANE_TT_LIBS),)
+
+views-lane: $(addprefix $(LANE_VIEWS)/,fpu_lane.lef fpu_lane_slow.lib fpu_lane_fast.lib fpu_lane_typical.lib)
 
 check-floorplan-lane: $(LANE_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --config $(LANE_FLOW_DIR)/config.mk \

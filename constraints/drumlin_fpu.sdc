@@ -92,9 +92,12 @@ if {$mode eq "func"} {
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously into its synchronizer, so its path is
-# bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+# rst_n is asserted asynchronously into its synchronizer, whose two flops
+# re-time the release, so its path is bounded to two core periods and has no
+# hold check. The input delay counts from the mean clock arrival at the
+# registers (about 500 ps after the tree), which one period would not leave
+# room for.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_n]
 # Hold on the asynchronous rst_n is covered by the synchronizer
 set_false_path -hold -from [get_ports rst_n]
 
