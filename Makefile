@@ -237,3 +237,14 @@ early-lane: $(LANE_RESULTS)/3_place.def
 	signoff run signoff/fpu_lane.toml --early $<
 include flow/drumlin_fpu/top.mk
 include scripts/ci.mk
+
+# ---------------------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------------------
+
+# Reduced copies of the layout pictures, committed under doc/images
+doc/images/%.png: $(BUILD)/*/%.png
+	@mkdir -p $(@D)
+	convert $< -resize 600x600 -colors 64 $@
+
+doc-images: doc/images/fpu_lane_route.png
