@@ -243,8 +243,15 @@ include scripts/ci.mk
 # ---------------------------------------------------------------------------
 
 # Reduced copies of the layout pictures, committed under doc/images
-doc/images/%.png: $(BUILD)/*/%.png
+define reduce_picture
 	@mkdir -p $(@D)
 	convert $< -resize 600x600 -colors 64 $@
+endef
+
+doc/images/fpu_lane_route.png: $(BUILD)/fpu_lane/fpu_lane_route.png
+	$(reduce_picture)
+
+doc/images/drumlin_fpu_route.png: $(BUILD)/drumlin_fpu/drumlin_fpu_route.png
+	$(reduce_picture)
 
 doc-images: doc/images/fpu_lane_route.png
