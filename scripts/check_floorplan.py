@@ -167,25 +167,35 @@ def macro_box(entry, master):
     return (x, y, x + width, y + height)
 
 
-def check_utilization(design, masters, report):
+def utilization(design, masters):
+    """Areas in um2 of the standard cells, the taps among them, the macros
+    and the core. Taps count as cells, and fill and decap cells (CORE
+    SPACER) do not."""
     core = core_box(design)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    cell_area = 0.0
-    macro_area = 0.0
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0,
+             "core": (core[2] - core[0]) * (core[3] - core[1])}
     for entry in design["components"].values():
         master = masters.get(entry["master"])
         if master is None:
             continue
         width, height = master["size"]
         if master["class"].startswith("BLOCK"):
-            macro_area += width * height
+            areas["macros"] += width * height
         elif not master["class"].startswith("CORE SPACER"):
-            cell_area += width * height
-    utilization = cell_area / (core_area - macro_area)
+            areas["cells"] += width * height
+            if master["class"].startswith("CORE WELLTAP"):
+                areas["taps"] += width * height
+    return areas
+
+
+def check_utilization(design, masters, report):
+    areas = utilization(design, masters)
+    cell_area, macro_area, core_area = areas["cells"], areas["macros"], areas["core"]
+    utilization_share = cell_area / (core_area - macro_area)
     detail = "cells %.1f um2 over %.1f um2 free of macros: %.1f%% (all over core %.1f%%)" % (
-        cell_area, core_area - macro_area, 100 * utilization,
+        cell_area, core_area - macro_area, 100 * utilization_share,
         100 * (cell_area + macro_area) / core_area)
-    if utilization > UTILIZATION_TARGET:
+    if utilization_share > UTILIZATION_TARGET:
         report.warning("utilization", detail + ", over the %.0f%% target" % (100 * UTILIZATION_TARGET))
     else:
         report.result("utilization", True, detail)

@@ -1,0 +1,177 @@
+# ---------------------------------------------------------------------------
+# own.mk
+# Design checks that sign-off does not make
+# ---------------------------------------------------------------------------
+
+# Included by the Makefile after top.mk, whose variables it uses. The checks
+# read what the layout and sign-off runs left and never start those runs, so
+# a missing input fails its check.
+
+OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xstate-top \
+              flat-slow flat-fast
+
+.PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
+
+OWN_DIR     := $(BUILD)/own
+OWN_THREADS ?= 4
+OWN_TIMEOUT ?= 3600
+
+LANE_NETLIST := $(BUILD)/fpu_lane/final.v
+LANE_DEF     := $(BUILD)/fpu_lane/final.def
+TOP_NETLIST  := $(BUILD)/drumlin_fpu/final.v
+MACRO_MODEL  := rtl/macro/fakeregfile_64x64.v
+
+# The top's netlist checks take the routed netlist once it exists, the
+# flow's own when no copy was made beside the layout
+TOP_ROUTED_NETLIST = $(firstword $(wildcard $(TOP_NETLIST) $(TOP_RESULTS)/6_final.v))
+TOP_CHECK_NETLIST  = $(or $(TOP_ROUTED_NETLIST),$(TOP_SYNTH))
+TOP_CHECK_KIND     = $(if $(TOP_ROUTED_NETLIST),routed,synthesized)
+TOP_CHECK_SOURCE   = $(TOP_CHECK_KIND) top $(TOP_CHECK_NETLIST)
+
+# $(call own_require,FILES,CHECK)
+define own_require
+	@for file in $(1); do \
+	    test -s $$file || { echo "check $(2) FAIL missing $$file"; exit 1; }; \
+	done
+endef
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+# Each check runs in a make of its own with its log kept. It passes when
+# that make succeeds and the last result line in the log says PASS.
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    log=$(OWN_DIR)/$$check.log; \
+	    timeout $(OWN_TIMEOUT) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-$$check > $$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep '^check ' $$log | tail -n 1); \
+	    verdict=$$(echo "$$last" | awk '{print $$3}'); \
+	    figure=$$(echo "$$last" | cut -d' ' -f4-); \
+	    if [ -z "$$last" ]; then \
+	        verdict=FAIL; figure="no result, exit status $$status, see $$log"; \
+	    elif [ $$status -ne 0 ] && [ "$$verdict" = PASS ]; then \
+	        verdict=FAIL; figure="exit status $$status after: $$figure"; \
+	    fi; \
+	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-17s %-4s %s\n' $$check $$verdict "$$figure"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Threshold-voltage shares
+# ---------------------------------------------------------------------------
+
+own-vt-lane:
+	$(call own_require,$(LANE_NETLIST),vt-lane)
+	python3 scripts/vt_share.py $(LANE_NETLIST) --top fpu_lane --limit 25 --name vt-lane \
+	    --source "routed lane $(LANE_NETLIST)"
+
+own-vt-top:
+	$(call own_require,$(LANE_NETLIST) $(TOP_CHECK_NETLIST),vt-top)
+	python3 scripts/vt_share.py $(LANE_NETLIST) $(TOP_CHECK_NETLIST) --top drumlin_fpu --limit 25 \
+	    --name vt-top --source "$(TOP_CHECK_SOURCE), routed lanes"
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+
+own-utilization-lane:
+	$(call own_require,$(LANE_DEF),utilization-lane)
+	python3 scripts/check_utilization.py --def $(LANE_DEF) $(addprefix --lef ,$(LEFS)) \
+	    --limit 50 --name utilization-lane
+
+# ---------------------------------------------------------------------------
+# Cell models
+# ---------------------------------------------------------------------------
+
+# The kit has RVT models only, so the LVT and SLVT cells get renamed copies.
+# Each flop and latch output is delayed by 0.1 ns, because the clock trees
+# have no delay in the simulation and a deeper leaf could otherwise take
+# data launched at the same edge.
+OWN_MODELS  := $(OWN_DIR)/models/cells.v
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+
+$(OWN_MODELS): $(CELL_MODELS)
+	@test -n "$(CELL_MODELS)" || { echo "check models FAIL no cell models in $(PLATFORM_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	for vt in R L SL; do \
+	    sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	           -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' $(CELL_MODELS); \
+	done > $@.new
+	grep -q 'buf #0.1' $@.new
+	mv $@.new $@
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# $(call own_scan,CHECK,TOP,CHAINS,NETLISTS,DEFINES)
+define own_scan
+	$(call own_require,$(4),$(1))
+	@mkdir -p $(OWN_DIR)/$(1)
+	python3 scripts/scan_chains.py $(4) --top $(2) $(addprefix --lef ,$(LEFS)) --chains $(3) \
+	    --plusargs $(OWN_DIR)/$(1)/chains.f --name $(1)-trace
+	cd $(OWN_DIR)/$(1) && $(OWN_SIM) --top scan_shift_tb $(5) -f chains.f +check=$(1) \
+	    $(CURDIR)/tests/scan/scan_shift_tb.sv $(abspath $(4) $(OWN_MODELS) $(MACRO_MODEL))
+endef
+
+own-scan-lane: $(OWN_MODELS)
+	$(call own_scan,scan-lane,fpu_lane,2,$(LANE_NETLIST),)
+
+# The synthesized top has no chains, so this check waits for the routed one
+own-scan-top: $(OWN_MODELS)
+	$(call own_scan,scan-top,drumlin_fpu,8,$(LANE_NETLIST) $(or $(TOP_ROUTED_NETLIST),$(TOP_NETLIST)),-D SCAN_TOP)
+
+# ---------------------------------------------------------------------------
+# Outputs after reset, from an unknown start
+# ---------------------------------------------------------------------------
+
+own-xstate-lane: $(OWN_MODELS)
+	$(call own_require,$(LANE_NETLIST),xstate-lane)
+	@mkdir -p $(OWN_DIR)/xstate-lane
+	cd $(OWN_DIR)/xstate-lane && $(OWN_SIM) --top lane_reset_tb +check=xstate-lane \
+	    $(CURDIR)/tests/xstate/lane_reset_tb.sv $(abspath $(LANE_NETLIST) $(OWN_MODELS) $(MACRO_MODEL))
+
+# The lanes run as their RTL here
+own-xstate-top: $(OWN_MODELS)
+	$(call own_require,$(TOP_CHECK_NETLIST),xstate-top)
+	@mkdir -p $(OWN_DIR)/xstate-top
+	cd $(OWN_DIR)/xstate-top && $(OWN_SIM) --top top_reset_tb +check=xstate-top +netlist=$(TOP_CHECK_KIND) \
+	    $(CURDIR)/tests/xstate/top_reset_tb.sv \
+	    $(abspath $(TOP_CHECK_NETLIST) $(LANE_RTL) $(OWN_MODELS) $(MACRO_MODEL))
+
+# ---------------------------------------------------------------------------
+# Flat timing and skew across both levels
+# ---------------------------------------------------------------------------
+
+# Netlists and parasitics as sign-off exports and extracts them, so that the
+# names match. Setup is timed at the slow corner and hold at the fast one.
+FLAT_LANE_OUT     := $(BUILD)/signoff/fpu_lane
+FLAT_TOP_OUT      := $(BUILD)/signoff/drumlin_fpu
+FLAT_NETLISTS     ?= $(FLAT_LANE_OUT)/layout/final.v $(FLAT_TOP_OUT)/layout/final.v
+FLAT_TOP_SPEF_SS  ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF  ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
+FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
+FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
+FLAT_SKEW_LIMIT   := 100
+
+# $(call own_flat,CHECK,CORNER,LIBS,TOP_SPEF,LANE_SPEF)
+define own_flat
+	$(call own_require,$(FLAT_NETLISTS) $(4) $(5),$(1))
+	FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+	FLAT_TOP=drumlin_fpu FLAT_SPEF=$(4) FLAT_BLOCK=fpu_lane FLAT_BLOCK_SPEF=$(5) \
+	FLAT_SDC=constraints/drumlin_fpu.sdc FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	FLAT_SOURCE="$(FLAT_NETLISTS) with $(4) and $(5)" \
+	    $(OWN_TIMER) scripts/flat_timing.tcl
+endef
+
+own-flat-slow:
+	$(call own_flat,flat-slow,slow,$(SS_LIBS),$(FLAT_TOP_SPEF_SS),$(FLAT_LANE_SPEF_SS))
+
+own-flat-fast:
+	$(call own_flat,flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_TOP_SPEF_FF),$(FLAT_LANE_SPEF_FF))
