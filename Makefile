@@ -255,3 +255,11 @@ doc/images/drumlin_fpu_route.png: $(BUILD)/drumlin_fpu/drumlin_fpu_route.png
 	$(reduce_picture)
 
 doc-images: doc/images/fpu_lane_route.png
+
+# ---------------------------------------------------------------------------
+# Test inputs
+# ---------------------------------------------------------------------------
+
+# The generated programs and vectors of tests/cases, from the reference model
+cases:
+	python3 model/gen_cases.py

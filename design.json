@@ -15,7 +15,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=forms", "+test=bypass", "+test=modes",
-                 "+test=loads", "+test=stores", "+test=threads", "+test=apb",
+                 "+test=loads", "+test=stores", "+test=threads", "+test=arith", "+test=apb",
                  "+test=core_reset", "+test=apb_reset"]
   },
   "spec": "doc/specification.rst",

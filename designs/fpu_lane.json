@@ -12,7 +12,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
-    "plusargs": ["+test=vectors", "+test=bypass", "+test=loadstore"]
+    "plusargs": ["+test=vectors", "+test=bypass", "+test=loadstore", "+test=reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fma.py",

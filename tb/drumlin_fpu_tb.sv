@@ -1099,6 +1099,71 @@ module drumlin_fpu_tb;
     endcase
   endtask
 
+  // Raises one flag in one lane alone (kinds 0 to 3: NX, OF, UF, NV) or,
+  // with kind 4, has the NV operands in a lane whose pipe is not selected.
+  // Every other lane gets an exact result.
+  task automatic lane_flag_case(int t, int lane, int kind, output logic [4:0] flags);
+    logic [63:0]  a_lane = F_ONE;
+    logic [63:0]  b = F_ONE;
+    logic [63:0]  c_lane = F_ZERO;
+    logic [63:0]  result_lane;
+    logic [63:0]  result_other;
+    logic [511:0] a_data;
+    logic [511:0] c_data;
+    logic [511:0] expected;
+    int           pipes = 0;
+
+    case (kind)
+      0: begin
+        c_lane = F_SMALL;
+        result_other = F_ONE;
+        result_lane = F_ONE_UP;
+        flags = FLAG_NX;
+      end
+      1: begin
+        a_lane = F_BIG;
+        b = F_TWO;
+        result_other = F_TWO;
+        result_lane = F_INF;
+        flags = FLAG_OF | FLAG_NX;
+      end
+      2: begin
+        a_lane = F_TINY;
+        b = F_TINY;
+        result_other = F_TINY;
+        result_lane = F_ZERO;
+        flags = FLAG_UF | FLAG_NX;
+      end
+      default: begin
+        a_lane = F_INF;
+        b = F_ZERO;
+        result_other = F_ZERO;
+        result_lane = F_QNAN;
+        flags = FLAG_NV;
+      end
+    endcase
+    a_data = all_lanes(F_ONE);
+    a_data[64*lane +: 64] = a_lane;
+    c_data = all_lanes(F_ZERO);
+    c_data[64*lane +: 64] = c_lane;
+    expected = all_lanes(result_other);
+    expected[64*lane +: 64] = result_lane;
+
+    if (kind == 4) begin
+      pipes = lane % 2 ? 1 : 2;
+      flags = 5'h0;
+      for (int j = lane % 2; j < 8; j += 2) expected[64*j +: 64] = F_SIX;
+    end
+
+    push_instruction(t, load_word(0, 1), a_data);
+    push_instruction(t, load_word(0, 2), all_lanes(b));
+    push_instruction(t, load_word(0, 3), c_data);
+    push_instruction(t, load_word(0, 7), all_lanes(F_SIX));
+    push_instruction(t, fma_word(0, pipes, 0, 0, 7, 1, 2, 3));
+    push_instruction(t, store_word(0, 7));
+    expect_store(t, '1, expected);
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     logic slverr;
@@ -1215,6 +1280,19 @@ module drumlin_fpu_tb;
       apb_expect(ADDR_FLAGS0, {27'h0, FLAG_NX}, "FLAGS0 with NX raised after a clear");
       clear_flags();
     end
+
+    // Each flag from each lane alone, thread 1 five lanes further on
+    for (int lane = 0; lane < 8; lane++)
+      for (int kind = 0; kind < 5; kind++) begin
+        logic [4:0] flags0;
+        logic [4:0] flags1;
+        lane_flag_case(0, lane, kind, flags0);
+        lane_flag_case(1, (lane + 5) % 8, (kind + 2) % 5, flags1);
+        wait_drain("lane flags");
+        check_flags(flags0, flags1, $sformatf("case %0d in lane %0d and case %0d in lane %0d",
+                                              kind, lane, (kind + 2) % 5, (lane + 5) % 8));
+        clear_flags();
+      end
 
     // Dropped returns
     apb_expect(ADDR_STATUS, STATUS_READY, "STATUS before dropped returns");
@@ -1365,6 +1443,29 @@ module drumlin_fpu_tb;
     strict_new_mode_after = 64'h7FFF_FFFF_FFFF_FFFF;
     strict_old_mode_before = -1;
 
+    // A flag cannot reach the APB domain within 20 ns of its WB, so one
+    // raised just before an APB reset must be delivered after it. The flag
+    // comes at a different point of the round trip each time.
+    load_flag_operands(1);
+    wait_drain("flag operands");
+    for (int k = 0; k < 16; k++) begin
+      int seen = completions[1];
+      wait_cycles(1 + 3 * k);
+      raise_flag(1, FLAG_OF);
+      wait (completions[1] != seen);
+      wait_cycles(k % 4 * 3);
+      #(clk_period * 0.1);
+      apb_presetn = 1'b0;
+      repeat (2) @(posedge apb_pclk);
+      @(negedge apb_pclk);
+      apb_presetn = 1'b1;
+      wait_drain("OF before an APB reset");
+      apb_expect(ADDR_FLAGS1, {27'h0, FLAG_OF | FLAG_NX},
+                 $sformatf("FLAGS1 after an APB reset %0d cycles after the completion of OF",
+                           k % 4 * 3 + 1));
+      apb_write(ADDR_FLAGS1, 32'h1F);
+    end
+
     // RNE after the reset
     push_instruction(0, fma_word(0, 0, 0, 0, 3, 1, 1, 2));
     store_register(0, 3, F_ONE_UP);
@@ -1415,6 +1516,11 @@ module drumlin_fpu_tb;
       end
       "forms", "modes": begin
         run_program(test_name);
+      end
+      "arith": begin
+        load_policy = LD_FAST;
+        random_arbiter = 1'b1;
+        run_program("arith");
       end
       "bypass": begin
         run_program("bypass");

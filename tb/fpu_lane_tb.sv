@@ -51,6 +51,8 @@ module fpu_lane_tb;
     logic [63:0] file_c;
     logic [63:0] file_result;
     logic [4:0]  file_flags;
+    // Reset held through this cycle
+    bit          reset;
     // Load port
     bit          load_write;
     logic [2:0]  load_entry;
@@ -210,6 +212,7 @@ module fpu_lane_tb;
     plan[i].partner    = 1'b0;
     plan[i].from_file  = 1'b0;
     plan[i].load_write = 1'b0;
+    plan[i].reset      = 1'b0;
     plan[i].neg_prod   = 1'b0;
     plan[i].neg_add    = 1'b0;
     plan[i].mode       = 2'd0;
@@ -259,6 +262,15 @@ module fpu_lane_tb;
     plan_slot_check(at);
     plan[at].kind = SLOT_STORE;
     plan[at].addr_s = 6'(source);
+  endfunction
+
+  // Reset for length cycles from at, with no slot and no load data in them
+  function automatic void plan_reset(int at, int length);
+    for (int c = at; c < at + length; c++) begin
+      plan_slot_check(c);
+      if (plan[c].load_write) error($sformatf("bench plan: load data in reset cycle %0d", c));
+      plan[c].reset = 1'b1;
+    end
   endfunction
 
   // Bypass code for a producer d slots earlier
@@ -408,6 +420,8 @@ module fpu_lane_tb;
     slot = plan[plan_index];
     plan_index++;
     retire_and_clear(at);
+    rst = slot.reset;
+    if (slot.reset) reset_in_flight(at);
 
     if (debug && slot.kind != SLOT_EMPTY)
       $display("cycle %0d: slot %0d kind %0d target %0d a %0d/%0d b %0d/%0d c %0d/%0d s %0d",
@@ -440,6 +454,26 @@ module fpu_lane_tb;
     write_valid[old] = 1'b0;
     write_valid[ring_of(at)] = 1'b0;
   endfunction
+
+  // A reset sampled at the end of cycle at stops every slot that has not
+  // loaded the write-data register, so slots from at - 7 on neither write
+  // nor raise flags. The slot in WB still writes. The read ports are aimed
+  // at a known register, so a slot that the reset leaves behind would
+  // compute an inexact result and overwrite a register that is stored later.
+  task automatic reset_in_flight(int at);
+    for (int a = at - 7; a < at; a++) begin
+      write_valid[ring_of(a)] = 1'b0;
+      flags_due[ring_of(a + 8)] = 5'h0;
+    end
+    ctl_rd_en_a   = 1'b1;
+    ctl_rd_en_b   = 1'b1;
+    ctl_rd_en_c   = 1'b1;
+    ctl_rd_addr_b = 6'd2;
+    ctl_byp_a     = 2'd0;
+    ctl_byp_b     = 2'd0;
+    ctl_byp_c     = 2'd0;
+    ctl_wr_addr   = 6'(32 + random32() % 32);
+  endtask
 
   task automatic present_fma(int at, plan_t slot);
     logic [63:0] own_a = operand(at, slot.addr_a, slot.bypass_a, "A");
@@ -632,9 +666,9 @@ module fpu_lane_tb;
     low = ld_free_at[entry] > 1 ? ld_free_at[entry] : 1;
     if (earliest) lead = at - low;
     for (int c = at - lead < low ? low : at - lead; c < at && data_at < 0; c++)
-      if (c >= plan_length || !plan[c].load_write) data_at = c;
+      if (c >= plan_length || !(plan[c].load_write || plan[c].reset)) data_at = c;
     for (int c = at - lead - 1; c >= low && data_at < 0; c--)
-      if (c >= plan_length || !plan[c].load_write) data_at = c;
+      if (c >= plan_length || !(plan[c].load_write || plan[c].reset)) data_at = c;
     if (data_at < 0) begin
       error($sformatf("bench plan: no cycle for the data of the load in %0d", at));
       return;
@@ -788,6 +822,50 @@ module fpu_lane_tb;
     at += 20;
   endtask
 
+  // Resets of one to four cycles, and one of eight, with slots of every kind
+  // in every stage. Registers 32 to 63 are then stored and must hold the
+  // writes of the slots that finished before the reset and no other.
+  task automatic build_reset();
+    int at = 8;
+    int lengths[] = '{1, 2, 3, 4, 1, 8, 2, 1, 3, 1, 4, 2};
+
+    foreach (ld_free_at[i]) ld_free_at[i] = 0;
+
+    // Small numbers in 1 to 31, distinct values in 32 to 63
+    for (int i = 1; i < 64; i++) begin
+      case (i)
+        1:       plan_load_at(at, i, F_ONE);
+        2:       plan_load_at(at, i, F_THREE);
+        3:       plan_load_at(at, i, F_HALF);
+        default: plan_load_at(at, i, small_value(i < 32 ? i - 16 : 1000 + i));
+      endcase
+      at += 1 + i % 2;
+    end
+    at += 12;
+
+    foreach (lengths[n]) begin
+      // Eleven busy cycles: loads and multiply-adds into 32 to 63 that read
+      // 0 to 31, and a store
+      for (int k = 0; k < 11; k++) begin
+        int target = 32 + int'(random32() % 32);
+        case ((k + n) % 4)
+          0, 2: plan_fma(at, target, 1 + random32() % 31, 1 + random32() % 31,
+                         1 + random32() % 31, 0, 0, 0, random32() % 2, random32() % 2);
+          1: plan_load_at(at, target, small_value(2000 + 16 * n + k));
+          default: plan_store(at, 4 + random32() % 28);
+        endcase
+        at++;
+      end
+      plan_reset(at, lengths[n]);
+      at += lengths[n] + 10;
+      for (int r = 32; r < 64; r++) begin
+        plan_store(at, r);
+        at += 1;
+      end
+      at += 4;
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // Main sequence
   // -------------------------------------------------------------------------
@@ -804,6 +882,7 @@ module fpu_lane_tb;
       "vectors":   build_vectors();
       "bypass":    build_bypass();
       "loadstore": build_loadstore();
+      "reset":     build_reset();
       default:     error($sformatf("unknown test %s", test_name));
     endcase
     if (errors != 0) begin
