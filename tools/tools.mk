@@ -23,6 +23,10 @@ FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stand-alone script in the router's session
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# Settings of the top's layout that the router keeps in its database,
+# sourced after the floorplan
+TOP_PNR_SETTINGS = tools/top_pnr.tcl
+
 # Clock tree options, ahead of the skew bound in ps. Unbounded, the tree
 # builder spends skew on data paths.
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew
@@ -49,3 +53,14 @@ EQUIV_JOB = sed -e "s|@LIBERTY_FILES@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQU
 # through a symbolic link and inputs in its own folder, so the folder must be
 # the resolved one and the inputs one level below it.
 EQUIV_RUN = eqcheck --config
+
+# ---------------------------------------------------------------------------
+# Checks beyond sign-off, in scripts/own.mk
+# ---------------------------------------------------------------------------
+
+# Four-state simulation of a netlist with the kit's cell models, run as
+# $(OWN_SIM) --top TB FILES. The specify blocks are left out.
+OWN_SIM = poppy sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN_THREADS)
+
+# A timing session of its own, for the flat timing of both levels
+OWN_TIMER = $(PNR_EXE) -exit -no_init -threads $(OWN_THREADS)
