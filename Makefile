@@ -263,3 +263,4 @@ doc-images: doc/images/fpu_lane_route.png
 # The generated programs and vectors of tests/cases, from the reference model
 cases:
 	python3 model/gen_cases.py
+include scripts/own.mk

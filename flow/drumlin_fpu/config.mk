@@ -22,14 +22,23 @@ export SDC_FILE            = $(REPO_DIR)/constraints/drumlin_fpu.sdc
 export CORNER        = WC
 export ASAP7_USE_VT  = RVT LVT
 
-# The hardened lane: its abstract, and its slow timing view once the lane
-# flow has written one. Without the view the lanes are timed as black boxes.
+# The hardened lane: its abstract and its timing views at both corners
 LANE_ABSTRACT_DIR ?= $(REPO_DIR)/build/fpu_lane/views
 LANE_LEF          ?= $(LANE_ABSTRACT_DIR)/fpu_lane.lef
-LANE_LIB          ?= $(wildcard $(LANE_ABSTRACT_DIR)/fpu_lane_slow.lib)
+LANE_SLOW_LIB     ?= $(LANE_ABSTRACT_DIR)/fpu_lane_slow.lib
+LANE_FAST_LIB     ?= $(LANE_ABSTRACT_DIR)/fpu_lane_fast.lib
 
 export ADDITIONAL_LEFS = $(LANE_LEF)
-export ADDITIONAL_LIBS = $(LANE_LIB)
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB)
+
+# Setup is repaired at SS and hold at FF
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
+
+# The flow drops SDC_FILE after synthesis. The hooks behind the clock tree
+# read the constraints again from here.
+export TOP_SDC_FILE = $(SDC_FILE)
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -55,6 +64,7 @@ export MACRO_PLACE_HALO  = 0 0
 # M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(TOP_CONFIG_DIR)/fastroute.tcl
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -62,14 +72,38 @@ export MAX_ROUTING_LAYER = M7
 
 export PLACE_DENSITY = 0.60
 
-# Ports connect straight to registers, so the flow adds no port buffers
+# Most ports connect straight to registers or lane pins, so the flow adds
+# no port buffers. The few that meet logic get one in place_pre.tcl.
 export DONT_BUFFER_PORTS = 1
 
-export PRE_GLOBAL_PLACE_TCL  = $(TOP_CONFIG_DIR)/store_registers.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_CONFIG_DIR)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_CONFIG_DIR)/place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_CONFIG_DIR)/place_def.tcl
 
 # ---------------------------------------------------------------------------
-# Reports
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+# The lanes get their own trunk after the register tree is built, and
+# timing is repaired in POST_CTS_TCL once the latencies are balanced and
+# the port budgets set against them.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_CONFIG_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_CONFIG_DIR)/cts_post.tcl
+
+# Hold is padded 15 ps past zero at FF, for the difference between the
+# router's estimates and extraction
+export HOLD_SLACK_MARGIN = 15
+
+# ---------------------------------------------------------------------------
+# Reports and GDS
 # ---------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(TOP_CONFIG_DIR)/layer_rc.tcl
+
+# The lanes come from their own GDS. Their register-file macros have no
+# layout of their own.
+LANE_GDS ?= $(REPO_DIR)/build/fpu_lane/final.gds
+
+export ADDITIONAL_GDS  = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -99,11 +99,10 @@ dict for {region area} $cell_area {
 # Global route
 # -----------------------------------------------------------------------------
 
-# Same layers and adjustment as the flow's routing stages
+# Same layers and adjustments as the flow's routing stages
 set bottom_layer M2
 set top_layer    M7
-set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
+source [file join [file dirname [info script]] fastroute.tcl]
 
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(CONGESTION_DIR)/congestion.rpt

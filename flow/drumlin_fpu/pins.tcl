@@ -11,6 +11,11 @@ namespace eval pins {
   variable side_layers   {M4 M6}
   variable end_layers    {M5}
 
+  # Store pins use M6 alone. The store wires run on M5 and M7 along the
+  # east channel, and reach an M6 pin with a single via, which leaves M4
+  # at the edge to the channel's own wiring.
+  variable store_layers  {M6}
+
   # Pins stay this far from the die corners
   variable corner_margin 1.0
 
@@ -138,6 +143,7 @@ proc pins::place_along_edge {ports edge start end layers} {
 proc pins::place_all {} {
   variable side_layers
   variable end_layers
+  variable store_layers
   variable corner_margin
   variable apb_tracks
 
@@ -191,7 +197,7 @@ proc pins::place_all {} {
   # same band moved down by half the die height clears the completion pins.
   set completion_band [dict get $plan south_channel]
   place_along_edge [with_prefix st_] east \
-    [expr {$die_ury - $margin}] [expr {$middle_y + $completion_band}] $side_layers
+    [expr {$die_ury - $margin}] [expr {$middle_y + $completion_band}] $store_layers
   place_along_edge [with_prefix cmp_] east \
     [expr {$die_lly + $margin}] [expr {$die_lly + $completion_band}] $side_layers
 

@@ -7,7 +7,9 @@
 # pin moves down by half the die height, in the same order. Each store
 # output register is fixed in the east channel halfway between the pin it
 # drives now and that pin's revised place, so both wires are about a
-# quarter of the die height long.
+# quarter of the die height long. Each spare data register of the output
+# buffer is fixed beside the head register of its bit, which keeps the
+# 512 spare-to-head wires inside the channel.
 
 source [file join [file dirname [info script]] geometry.tcl]
 
@@ -129,7 +131,7 @@ proc store_registers::span_free {spans x_min x_max} {
 # Each register takes the row nearest its target and the free sites closest
 # to the east edge. A full row passes it on to the next nearest row. FIRM is
 # the database's name for the FIXED status of DEF.
-proc store_registers::place {} {
+proc store_registers::place {targets kind} {
   set block [ord::get_db_block]
   set channel_west [channel_west]
 
@@ -158,7 +160,7 @@ proc store_registers::place {} {
 
   set count 0
   set worst 0
-  foreach target [lsort -integer -index 0 [targets]] {
+  foreach target [lsort -integer -index 0 $targets] {
     lassign $target y register
     set width [[$register getMaster] getWidth]
     set centre [expr {$y - $half_row}]
@@ -195,8 +197,29 @@ proc store_registers::place {} {
     }
   }
 
-  utl::info FLW 7303 "Fixed $count store output registers in the east channel,\
+  utl::info FLW 7303 "Fixed $count $kind registers in the east channel,\
     at most [geometry::microns $worst] um from their targets."
 }
 
-store_registers::place
+# Spare data registers, targeted at the centre of their head register
+proc store_registers::spare_targets {heads} {
+  set block [ord::get_db_block]
+  set targets {}
+  foreach target $heads {
+    set head [lindex $target 1]
+    set name [string map {head_data spare_data} [$head getName]]
+    if {$name eq [$head getName]} {
+      continue
+    }
+    set spare [$block findInst $name]
+    if {$spare ne "NULL"} {
+      set box [$head getBBox]
+      lappend targets [list [expr {([$box yMin] + [$box yMax]) / 2}] $spare]
+    }
+  }
+  return $targets
+}
+
+set heads [store_registers::targets]
+store_registers::place $heads "store output"
+store_registers::place [store_registers::spare_targets $heads] "spare data"

@@ -5,22 +5,35 @@
 
 # Included by the Makefile after its lane targets, whose variables it uses.
 
-.PHONY: floorplan-top place-top check-channels image-top congestion-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top final-top check-channels \
+        image-top congestion-top
 
 TOP_FLOW_DIR := flow/drumlin_fpu
 TOP_WORK     := $(CURDIR)/$(BUILD)/drumlin_fpu
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/drumlin_fpu/base
 TOP_SYNTH    := $(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v
 
-# The lane's abstract and slow timing view, as the lane flow writes them
+# The lane's abstract and timing views, as the lane flow writes them
 LANE_ABSTRACT_DIR ?= $(LANE_VIEWS)
 
-TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
-           WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-           TOP_NETLIST=$(abspath $(TOP_SYNTH)) LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR))
+# Clock skew bound of the register tree, in ps. Sign-off holds the
+# registers on port paths to within 55 ps of the mean arrival, and the
+# bound leaves the rest to the lane trunk's balance and to routing. Leaf
+# clusters are kept small, because the registers sit in long, narrow
+# channels, where a wide cluster had 160 ps edges at its far end.
+TOP_MAX_SKEW := 40
+TOP_CTS_ARGS := $(PNR_CTS_ARGS) $(TOP_MAX_SKEW) -sink_clustering_max_diameter 30 -sink_clustering_size 20
 
-TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl pins.tcl lanes.tcl pdn.tcl)
-TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,store_registers.tcl place_def.tcl)
+TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
+           WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
+           TOP_NETLIST=$(abspath $(TOP_SYNTH)) LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) \
+           LANE_GDS=$(LANE_WORK)/final.gds POST_FLOORPLAN_TCL=$(CURDIR)/$(TOP_PNR_SETTINGS)
+
+TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl pins.tcl lanes.tcl pdn.tcl fastroute.tcl) \
+                       $(TOP_PNR_SETTINGS)
+TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl store_registers.tcl row_fifos.tcl place_post.tcl place_def.tcl)
+TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,layer_rc.tcl)
 
 # ---------------------------------------------------------------------------
 # Floorplan and placement
@@ -29,7 +42,7 @@ TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,store_registers.tcl place_de
 # Floorplan: die from the lane outline, pins, lanes, taps and power grid
 $(TOP_WORK)/floorplan.sha256: $(TOP_SYNTH) FORCE
 	$(call hash_inputs,$< constraints/drumlin_fpu.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_FLOORPLAN_HOOKS) \
-	    $(wildcard $(LANE_ABSTRACT_DIR)/fpu_lane.lef $(LANE_ABSTRACT_DIR)/fpu_lane_slow.lib),$(FLOW_DONT_USE))
+	    $(addprefix $(LANE_ABSTRACT_DIR)/,fpu_lane.lef fpu_lane_slow.lib fpu_lane_fast.lib),$(FLOW_DONT_USE))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.sha256
 	@mkdir -p $(TOP_RESULTS)
@@ -41,11 +54,62 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.sha256
 $(TOP_WORK)/place.sha256: $(TOP_WORK)/floorplan.sha256 FORCE
 	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_PLACE_HOOKS),)
 
-$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def: $(TOP_WORK)/place.sha256 $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def &: $(TOP_WORK)/place.sha256 $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top:     $(TOP_RESULTS)/3_place.def
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ---------------------------------------------------------------------------
+
+# Register tree, lane trunk, latency balance and repair at both corners
+$(TOP_WORK)/cts.sha256: $(TOP_WORK)/place.sha256 FORCE
+	$(call hash_inputs,$< constraints/drumlin_fpu.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_CTS_HOOKS) \
+	    $(TOP_FLOW_DIR)/geometry.tcl,$(TOP_CTS_ARGS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.sha256 $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-cts
+
+# Global route with repair
+$(TOP_WORK)/grt.sha256: $(TOP_WORK)/cts.sha256 FORCE
+	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk,)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.sha256 $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt
+
+# Detailed route and fill cells
+$(TOP_WORK)/route.sha256: $(TOP_WORK)/grt.sha256 FORCE
+	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk,)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.sha256 $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Extraction, final reports, DEF and netlist
+$(TOP_WORK)/finish.sha256: $(TOP_WORK)/route.sha256 FORCE
+	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_FINAL_HOOKS),)
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
+$(TOP_RESULTS)/6_final.spef &: $(TOP_WORK)/finish.sha256 $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+
+# GDS with the eight lanes merged from the lane's own GDS
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(LANE_WORK)/final.gds
+	$(TOP_FLOW) do-gds
+
+# Sign-off reads these, and the synthesized netlist beside them
+$(TOP_WORK)/final.%: $(TOP_RESULTS)/6_final.%
+	cp $< $@
+
+$(TOP_WORK)/synth.v: $(TOP_SYNTH)
+	@mkdir -p $(@D)
+	cp $< $@
+
+cts-top:   $(TOP_RESULTS)/4_cts.odb
+grt-top:   $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(addprefix $(TOP_WORK)/,final.def final.gds synth.v drumlin_fpu_route.png)
 
 # ---------------------------------------------------------------------------
 # Checks and reports
@@ -57,6 +121,11 @@ check-channels: $(TOP_RESULTS)/3_place.def
 $(TOP_WORK)/drumlin_fpu_place.png: $(TOP_RESULTS)/3_place.def scripts/layout_image.tcl
 	LAYOUT_LEFS="$(LEFS) $(abspath $(LANE_ABSTRACT_DIR))/fpu_lane.lef" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(TOP_WORK)/layout_image.log 2>&1
+
+# Picture of the routed top
+$(TOP_WORK)/drumlin_fpu_route.png: $(TOP_WORK)/final.def scripts/layout_image.tcl
+	LAYOUT_LEFS="$(LEFS) $(abspath $(LANE_ABSTRACT_DIR))/fpu_lane.lef" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(TOP_WORK)/layout_image_route.log 2>&1
 
 image-top: $(TOP_WORK)/drumlin_fpu_place.png
 
