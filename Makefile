@@ -264,3 +264,32 @@ doc-images: doc/images/fpu_lane_route.png
 cases:
 	python3 model/gen_cases.py
 include scripts/own.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, then runs the sign-off command on the lane
+# and the top, one after the other, and the own checks.
+signoff: final-lane views-lane final-top
+	signoff run signoff/fpu_lane.toml -j $(THREADS)
+	signoff run signoff/drumlin_fpu.toml -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# GDS, abstract, timing views, netlists, parasitics and constraints of both
+# levels, collected for chip integration
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-lane views-lane final-top
+	@mkdir -p $(HANDOFF)/fpu_lane $(HANDOFF)/drumlin_fpu
+	cp $(LANE_WORK)/final.gds $(LANE_WORK)/final.v $(LANE_RESULTS)/6_final.spef $(HANDOFF)/fpu_lane/
+	cp $(LANE_VIEWS)/fpu_lane.lef $(LANE_VIEWS)/fpu_lane_*.lib $(HANDOFF)/fpu_lane/
+	cp constraints/fpu_lane.sdc $(HANDOFF)/fpu_lane/
+	cp $(TOP_WORK)/final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/drumlin_fpu/
+	cp constraints/drumlin_fpu.sdc $(HANDOFF)/drumlin_fpu/
+
+.PHONY: signoff handoff doc-images cases

@@ -62,10 +62,13 @@ DR-9    high     A lane sized to 50% at synthesis       The outline is sized for
 DR-10   medium   With ``LANES`` = 3 and square lanes    The lane outline is chosen together    Trial synthesis record in runs/ with
                  the die is 1.4 to 1, and the           with ``LANES``, and the throughput     the cell count and the choice of
                  throughput goal is missed.             target is 2 x ``LANES``.               ``LANES``
-DR-11   high     Store output registers all at          Each output register sits halfway      Global route of the top without
-                 mid-height need about 800 wires        between its base and ECO pins, in      overflow in the east channel, with
-                 across a 12 um channel of about 770    pin order, so the busiest cut          the base and the ECO pin sets
-                 tracks.                                carries about 550.
+DR-11   high     Store output registers all at          Each output register sits halfway      Global route of the top in the east
+                 mid-height need about 800 wires        between its base and ECO pins, in      channel (runs 06 and 07: 698 wires
+                 across a 12 um channel of about 770    pin order. FIFO entries are grouped    at the busiest cut with entries by
+                 tracks.                                by pair, so the busiest cut carries    row, 612 by pair, 60 overflows
+                                                        about 610.                             left over the reserve, none over the
+                                                                                               tracks, detailed route clean); the ECO
+                                                                                               pin set is not routed yet
 DR-12   high     A load to R5 issued right after a      Every register-file write, a load's    ``tb`` run ``loads`` (a multiply-add
                  multiply-add to R5 could take an       included, is tied to a DEC slot, so    writing R5 followed at once by a load
                  earlier free write-back cycle, and     writes keep DEC order.                 to R5 with its data already returned,

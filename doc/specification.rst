@@ -482,11 +482,14 @@ The channels hold the top's logic as follows. Every channel is at most
 Region             Width     Contents
 ================== ========= ===================================================
 West channel       12 um     issue, hazard, load port registers and swap
-North channel      12 um     primary-row load and store doublewords, that row's
-                             store FIFO at its east end, APB unit
-Centre channel     12 um     crossbar, control distribution, clock trunk
-South channel      12 um     secondary-row load and store doublewords, that
-                             row's store FIFO at its east end, scan pins
+North channel      12 um     primary-row load and store doublewords, the store
+                             FIFO entries of pairs 0 and 1 of both rows at its
+                             east end, APB unit
+Centre channel     12 um     crossbar, control distribution, clock trunk, the
+                             store doublewords on their way to the far corner
+South channel      12 um     secondary-row load and store doublewords, the
+                             store FIFO entries of pairs 2 and 3 of both rows at
+                             its east end, scan pins
 East channel       12 um     store merge, output buffer and registers,
                              completion
 Between columns    8 um      router access to the lane abstracts, no logic
@@ -499,9 +502,18 @@ edge, APB on the north edge and scan on the south edge. Each store output
 register is placed in the east channel halfway between its pin in the north
 half and the pin that the same bit takes in the south half after the
 revised chip-top floorplan, in pin order. Every output wire is then about a
-quarter of the die height in both revisions, and the busiest horizontal cut
-of the east channel carries about 550 wires against about 770 vertical
-tracks on M3, M5 and M7.
+quarter of the die height in both revisions.
+
+The store FIFO entries are grouped by partner pair rather than by row. The
+output registers of pairs 0 and 1 lie in the upper half of the output band,
+so those pairs' entries of both rows sit at the north-east corner, and those
+of pairs 2 and 3 at the south-east corner. No FIFO wire then crosses the
+middle of the band. The doublewords bound for the far corner are registered
+in the centre channel and cross one row of lanes on M7. With entries grouped
+by row, every output pair needed one doubleword from each corner, and the
+busiest horizontal cut of the east channel carried 698 wires against 770
+vertical tracks on M3, M5 and M7, which global routing could not resolve
+(1,150 overflows). Grouped by pair, the busiest cut carries 612 wires.
 
 A lane has its ``xop_``, ``ctl_`` and ``clk`` pins on its inner edge (north
 in the master), with ``clk`` at the middle, and its ``ld_``, ``st_``,
