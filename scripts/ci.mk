@@ -71,7 +71,7 @@ ci-step-%:
 # Sign-off exits 0 on PASS, OPEN (every failure pending) and PARTIAL, and 1
 # or 2 on FAIL and ERROR. A run passes only when the exit status is 0 and
 # the last line is one of those three verdicts.
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS   ?= $(THREADS)
 
 # $(call ci_signoff,CONFIG,OPTIONS,NAME)
