@@ -110,16 +110,15 @@ set_false_path -hold -from [get_ports apb_presetn]
 # Clock domain crossings
 # ---------------------------------------------------------------------------
 
-if {$mode eq "func"} {
-    # clk and apb_pclk are asynchronous in func and meet only at the 2-flop
-    # synchronizers of the mode and flag handshake. Each crossing is bounded
-    # to one core period so the handshake round trip stays predictable.
-    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
-    # No hold check into the APB synchronizers
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+# clk and apb_pclk come from separate pins in both modes and meet only at the
+# 2-flop synchronizers of the mode and flag handshake, so the crossings stay
+# asynchronous in shift too. Each is bounded to one core period so the
+# handshake round trip stays predictable.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
+# No hold check into the APB synchronizers
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
-    # Bound of the crossings into the core domain
-    set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
-    # No hold check into the core synchronizers
-    set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-}
+# Bound of the crossings into the core domain
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
+# No hold check into the core synchronizers
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]

@@ -62,3 +62,49 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge", "u_apb.core_ready", "u_apb.request"]
+reason = "handshake request and acknowledge, and the core domain's ready level, each into a 2-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage"]
+reason = "core reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_reset.stage"]
+reason = "APB reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage[1]"]
+reason = "the synchronized core reset, seen in the APB domain through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.mode_payload", "u_apb.mode_usable", "u_apb.merged"]
+reason = "held with the request, taken in the core domain only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.response"]
+reason = "held with the acknowledge, merged in the APB domain only once the synchronized acknowledge is seen"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+          "iss_instr[20]", "iss_instr[21]", "iss_instr[22]"]
+reason = "the registers hold five bits at most, and bits 22 to 20 of a multiply-add are free in the encoding"
