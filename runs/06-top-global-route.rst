@@ -3,9 +3,9 @@
 .. Top clock tree and global route with FIFOs by row
 .. ---------------------------------------------------------------------------
 
-=====================================
+======================================
 Run 06: top global route, FIFOs by row
-=====================================
+======================================
 
 The top was re-placed with the store path registered on the way east
 (commit 20eaf5c), its clock tree built, and routed globally. The row FIFOs

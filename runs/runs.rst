@@ -22,8 +22,15 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 03   top          placement     -119.1      -1,051     -20       \-         \-    \-
 04   lane         GDS           +17.9       0          +12.9     0          0     2,540
 05   lane         sign-off      +32.1       0          +12.5     0          0     2,540
-TOP_ROWS_PLACEHOLDER
+06   top          global route  -155        -7,180     -43       1,150      \-    \-
+07   top          GDS           +104        0          +15.8     60         0     3,911
+07   top          sign-off      +123        0          +14.2     60         0     3,911
+09   top          sign-off      +123        0          +14.2     60         0     3,911
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
+
+Run 07's sign-off hold figure is for func mode, and shift mode missed by
+357 ps until run 09. Overflow is over the reserve-adjusted capacity. Run 08
+(own checks) is not a layout run and has no row.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
