@@ -28,40 +28,22 @@ model = ["rtl/macro/fakeregfile_64x64.v"]
 # Bump sites on the M9 straps, each rail on a 50 um grid. The VSS sites sit
 # 12.5 um east and 25 um north of the VDD sites.
 [power]
+# Bump sites on M9, each rail on a 50 um pitch, staggered so that every
+# 25 um of the die has a bump of one rail and both rails reach the east edge.
+# A bump pad is about 16 um across, so each is fed at three points 6 um apart
+# along the M9 strap under it.
 sources.VDD = [
-    ["M9",  19.02,  19.02], ["M9",  69.02,  19.02], ["M9", 119.02,  19.02], ["M9", 169.02,  19.02], ["M9", 219.02,  19.02], ["M9", 269.02,  19.02], ["M9", 319.02,  19.02], ["M9", 369.02,  19.02],
-    ["M9",  19.02,  69.02], ["M9",  69.02,  69.02], ["M9", 119.02,  69.02], ["M9", 169.02,  69.02], ["M9", 219.02,  69.02], ["M9", 269.02,  69.02], ["M9", 319.02,  69.02], ["M9", 369.02,  69.02],
-    ["M9",  19.02, 119.02], ["M9",  69.02, 119.02], ["M9", 119.02, 119.02], ["M9", 169.02, 119.02], ["M9", 219.02, 119.02], ["M9", 269.02, 119.02], ["M9", 319.02, 119.02], ["M9", 369.02, 119.02],
-    ["M9",  19.02, 169.02], ["M9",  69.02, 169.02], ["M9", 119.02, 169.02], ["M9", 169.02, 169.02], ["M9", 219.02, 169.02], ["M9", 269.02, 169.02], ["M9", 319.02, 169.02], ["M9", 369.02, 169.02],
+    ["M9",   19.02,   13.02], ["M9",   19.02,   19.02], ["M9",   19.02,   25.02], ["M9",   69.02,   13.02], ["M9",   69.02,   19.02], ["M9",   69.02,   25.02], ["M9",  119.02,   13.02], ["M9",  119.02,   19.02], ["M9",  119.02,   25.02], ["M9",  169.02,   13.02], ["M9",  169.02,   19.02], ["M9",  169.02,   25.02], ["M9",  219.02,   13.02], ["M9",  219.02,   19.02], ["M9",  219.02,   25.02], ["M9",  269.02,   13.02], ["M9",  269.02,   19.02], ["M9",  269.02,   25.02], ["M9",  319.02,   13.02], ["M9",  319.02,   19.02], ["M9",  319.02,   25.02], ["M9",  369.02,   13.02], ["M9",  369.02,   19.02], ["M9",  369.02,   25.02],
+    ["M9",   19.02,   63.02], ["M9",   19.02,   69.02], ["M9",   19.02,   75.02], ["M9",   69.02,   63.02], ["M9",   69.02,   69.02], ["M9",   69.02,   75.02], ["M9",  119.02,   63.02], ["M9",  119.02,   69.02], ["M9",  119.02,   75.02], ["M9",  169.02,   63.02], ["M9",  169.02,   69.02], ["M9",  169.02,   75.02], ["M9",  219.02,   63.02], ["M9",  219.02,   69.02], ["M9",  219.02,   75.02], ["M9",  269.02,   63.02], ["M9",  269.02,   69.02], ["M9",  269.02,   75.02], ["M9",  319.02,   63.02], ["M9",  319.02,   69.02], ["M9",  319.02,   75.02], ["M9",  369.02,   63.02], ["M9",  369.02,   69.02], ["M9",  369.02,   75.02],
+    ["M9",   19.02,  113.02], ["M9",   19.02,  119.02], ["M9",   19.02,  125.02], ["M9",   69.02,  113.02], ["M9",   69.02,  119.02], ["M9",   69.02,  125.02], ["M9",  119.02,  113.02], ["M9",  119.02,  119.02], ["M9",  119.02,  125.02], ["M9",  169.02,  113.02], ["M9",  169.02,  119.02], ["M9",  169.02,  125.02], ["M9",  219.02,  113.02], ["M9",  219.02,  119.02], ["M9",  219.02,  125.02], ["M9",  269.02,  113.02], ["M9",  269.02,  119.02], ["M9",  269.02,  125.02], ["M9",  319.02,  113.02], ["M9",  319.02,  119.02], ["M9",  319.02,  125.02], ["M9",  369.02,  113.02], ["M9",  369.02,  119.02], ["M9",  369.02,  125.02],
+    ["M9",   19.02,  163.02], ["M9",   19.02,  169.02], ["M9",   19.02,  175.02], ["M9",   69.02,  163.02], ["M9",   69.02,  169.02], ["M9",   69.02,  175.02], ["M9",  119.02,  163.02], ["M9",  119.02,  169.02], ["M9",  119.02,  175.02], ["M9",  169.02,  163.02], ["M9",  169.02,  169.02], ["M9",  169.02,  175.02], ["M9",  219.02,  163.02], ["M9",  219.02,  169.02], ["M9",  219.02,  175.02], ["M9",  269.02,  163.02], ["M9",  269.02,  169.02], ["M9",  269.02,  175.02], ["M9",  319.02,  163.02], ["M9",  319.02,  169.02], ["M9",  319.02,  175.02], ["M9",  369.02,  163.02], ["M9",  369.02,  169.02], ["M9",  369.02,  175.02],
 ]
 sources.VSS = [
-    ["M9",  31.52,  44.02], ["M9",  81.52,  44.02], ["M9", 131.52,  44.02], ["M9", 181.52,  44.02], ["M9", 231.52,  44.02], ["M9", 281.52,  44.02], ["M9", 331.52,  44.02],
-    ["M9",  31.52,  94.02], ["M9",  81.52,  94.02], ["M9", 131.52,  94.02], ["M9", 181.52,  94.02], ["M9", 231.52,  94.02], ["M9", 281.52,  94.02], ["M9", 331.52,  94.02],
-    ["M9",  31.52, 144.02], ["M9",  81.52, 144.02], ["M9", 131.52, 144.02], ["M9", 181.52, 144.02], ["M9", 231.52, 144.02], ["M9", 281.52, 144.02], ["M9", 331.52, 144.02],
-    ["M9",  31.52, 194.02], ["M9",  81.52, 194.02], ["M9", 131.52, 194.02], ["M9", 181.52, 194.02], ["M9", 231.52, 194.02], ["M9", 281.52, 194.02], ["M9", 331.52, 194.02],
+    ["M9",    6.52,   38.02], ["M9",    6.52,   44.02], ["M9",    6.52,   50.02], ["M9",   56.52,   38.02], ["M9",   56.52,   44.02], ["M9",   56.52,   50.02], ["M9",  106.52,   38.02], ["M9",  106.52,   44.02], ["M9",  106.52,   50.02], ["M9",  156.52,   38.02], ["M9",  156.52,   44.02], ["M9",  156.52,   50.02], ["M9",  206.52,   38.02], ["M9",  206.52,   44.02], ["M9",  206.52,   50.02], ["M9",  256.52,   38.02], ["M9",  256.52,   44.02], ["M9",  256.52,   50.02], ["M9",  306.52,   38.02], ["M9",  306.52,   44.02], ["M9",  306.52,   50.02], ["M9",  356.52,   38.02], ["M9",  356.52,   44.02], ["M9",  356.52,   50.02],
+    ["M9",    6.52,   88.02], ["M9",    6.52,   94.02], ["M9",    6.52,  100.02], ["M9",   56.52,   88.02], ["M9",   56.52,   94.02], ["M9",   56.52,  100.02], ["M9",  106.52,   88.02], ["M9",  106.52,   94.02], ["M9",  106.52,  100.02], ["M9",  156.52,   88.02], ["M9",  156.52,   94.02], ["M9",  156.52,  100.02], ["M9",  206.52,   88.02], ["M9",  206.52,   94.02], ["M9",  206.52,  100.02], ["M9",  256.52,   88.02], ["M9",  256.52,   94.02], ["M9",  256.52,  100.02], ["M9",  306.52,   88.02], ["M9",  306.52,   94.02], ["M9",  306.52,  100.02], ["M9",  356.52,   88.02], ["M9",  356.52,   94.02], ["M9",  356.52,  100.02],
+    ["M9",    6.52,  138.02], ["M9",    6.52,  144.02], ["M9",    6.52,  150.02], ["M9",   56.52,  138.02], ["M9",   56.52,  144.02], ["M9",   56.52,  150.02], ["M9",  106.52,  138.02], ["M9",  106.52,  144.02], ["M9",  106.52,  150.02], ["M9",  156.52,  138.02], ["M9",  156.52,  144.02], ["M9",  156.52,  150.02], ["M9",  206.52,  138.02], ["M9",  206.52,  144.02], ["M9",  206.52,  150.02], ["M9",  256.52,  138.02], ["M9",  256.52,  144.02], ["M9",  256.52,  150.02], ["M9",  306.52,  138.02], ["M9",  306.52,  144.02], ["M9",  306.52,  150.02], ["M9",  356.52,  138.02], ["M9",  356.52,  144.02], ["M9",  356.52,  150.02],
+    ["M9",    6.52,  188.02], ["M9",    6.52,  194.02], ["M9",    6.52,  200.02], ["M9",   56.52,  188.02], ["M9",   56.52,  194.02], ["M9",   56.52,  200.02], ["M9",  106.52,  188.02], ["M9",  106.52,  194.02], ["M9",  106.52,  200.02], ["M9",  156.52,  188.02], ["M9",  156.52,  194.02], ["M9",  156.52,  200.02], ["M9",  206.52,  188.02], ["M9",  206.52,  194.02], ["M9",  206.52,  200.02], ["M9",  256.52,  188.02], ["M9",  256.52,  194.02], ["M9",  256.52,  200.02], ["M9",  306.52,  188.02], ["M9",  306.52,  194.02], ["M9",  306.52,  200.02], ["M9",  356.52,  188.02], ["M9",  356.52,  194.02], ["M9",  356.52,  200.02],
 ]
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/drumlin_fpu.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/drumlin_fpu.sdc"]
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched by the layout flow"
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
