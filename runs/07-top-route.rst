@@ -77,3 +77,16 @@ chains yet. The port buffers on the two resets need a layout change that
 broke routing in try G. The drop at the top comes from 307 mW on 0.078 mm2
 (the eight lanes' own runs give 290 mW of it) fed from single points at the
 bump sites, with no VSS bump in the east 50 um of the die.
+
+.. image:: ../doc/images/drumlin_fpu_route.png
+   :width: 600
+
+The routed top of try F, with the primary row to the north and the east
+channel at the right.
+
+.. image:: ../doc/images/drumlin_fpu_congestion.png
+   :width: 600
+
+Routing demand over capacity from the router's guides of try F (blue 0,
+yellow 75%, red 100%, white 150% or more), drawn by a script that is not
+in the repository.
