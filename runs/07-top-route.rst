@@ -84,9 +84,3 @@ bump sites, with no VSS bump in the east 50 um of the die.
 The routed top of try F, with the primary row to the north and the east
 channel at the right.
 
-.. image:: ../doc/images/drumlin_fpu_congestion.png
-   :width: 600
-
-Routing demand over capacity from the router's guides of try F (blue 0,
-yellow 75%, red 100%, white 150% or more), drawn by a script that is not
-in the repository.
