@@ -25,8 +25,6 @@ model = ["rtl/macro/fakeregfile_64x64.v"]
 # Power
 # ---------------------------------------------------------------------------
 
-# Bump sites on the M9 straps, each rail on a 50 um grid. The VSS sites sit
-# 12.5 um east and 25 um north of the VDD sites.
 [power]
 # Bump sites on M9, each rail on a 50 um pitch, staggered so that every
 # 25 um of the die has a bump of one rail and both rails reach the east edge.
@@ -44,6 +42,28 @@ sources.VSS = [
     ["M9",    6.52,  138.02], ["M9",    6.52,  144.02], ["M9",    6.52,  150.02], ["M9",   56.52,  138.02], ["M9",   56.52,  144.02], ["M9",   56.52,  150.02], ["M9",  106.52,  138.02], ["M9",  106.52,  144.02], ["M9",  106.52,  150.02], ["M9",  156.52,  138.02], ["M9",  156.52,  144.02], ["M9",  156.52,  150.02], ["M9",  206.52,  138.02], ["M9",  206.52,  144.02], ["M9",  206.52,  150.02], ["M9",  256.52,  138.02], ["M9",  256.52,  144.02], ["M9",  256.52,  150.02], ["M9",  306.52,  138.02], ["M9",  306.52,  144.02], ["M9",  306.52,  150.02], ["M9",  356.52,  138.02], ["M9",  356.52,  144.02], ["M9",  356.52,  150.02],
     ["M9",    6.52,  188.02], ["M9",    6.52,  194.02], ["M9",    6.52,  200.02], ["M9",   56.52,  188.02], ["M9",   56.52,  194.02], ["M9",   56.52,  200.02], ["M9",  106.52,  188.02], ["M9",  106.52,  194.02], ["M9",  106.52,  200.02], ["M9",  156.52,  188.02], ["M9",  156.52,  194.02], ["M9",  156.52,  200.02], ["M9",  206.52,  188.02], ["M9",  206.52,  194.02], ["M9",  206.52,  200.02], ["M9",  256.52,  188.02], ["M9",  256.52,  194.02], ["M9",  256.52,  200.02], ["M9",  306.52,  188.02], ["M9",  306.52,  194.02], ["M9",  306.52,  200.02], ["M9",  356.52,  188.02], ["M9",  356.52,  194.02], ["M9",  356.52,  200.02],
 ]
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/drumlin_fpu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/drumlin_fpu.sdc"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow"
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
