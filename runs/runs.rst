@@ -26,6 +26,7 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 07   top          GDS           +104        0          +15.8     60         0     3,911
 07   top          sign-off      +123        0          +14.2     60         0     3,911
 09   top          sign-off      +123        0          +14.2     60         0     3,911
+11   top          sign-off      +123        0          +14.2     60         0     3,911
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
