@@ -22,6 +22,7 @@ from collections import defaultdict
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_lefs  # noqa: E402
+from netlist_modules import netlist_modules  # noqa: E402
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\[\s*\d+\s*(?::\s*\d+\s*)?\]|\d*'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[{},]")
 REPEATER = re.compile(r"(BUF|HB\d|INV)")
@@ -86,50 +87,45 @@ def expression_bits(module, text):
 
 def read_netlists(paths):
     modules = {}
-    for path in paths:
-        with open(path) as handle:
-            text = handle.read()
-        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
-        for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(;#](.*?)\bendmodule\b", text, re.S):
-            module = Module(match.group(1))
-            body = match.group(2)
-            # Skip the port list up to its closing parenthesis
-            body = body[body.index(";") + 1:] if ";" in body else body
-            for statement in body.split(";"):
-                statement = statement.strip()
-                if not statement:
-                    continue
-                declaration = re.match(r"(input|output|inout|wire|tri|supply0|supply1)\b\s*(?:wire\b)?\s*"
-                                       r"(\[\s*-?\d+\s*:\s*-?\d+\s*\])?\s*(.*)$", statement, re.S)
-                if declaration:
-                    kind, width, names = declaration.groups()
-                    for name in re.findall(r"\\\S+|[A-Za-z_][\w$]*", names):
-                        if width:
-                            module.ranges[name] = tuple(int(v) for v in re.findall(r"-?\d+", width))
-                        if kind in ("input", "output", "inout"):
-                            module.ports[name] = kind
-                    continue
-                assign = re.match(r"assign\s+(.*?)\s*=\s*(.*)$", statement, re.S)
-                if assign:
-                    left = expression_bits(module, assign.group(1))
-                    right = expression_bits(module, assign.group(2))
-                    if len(left) != len(right):
-                        raise NetlistError("assign of %d bits to %d in %s" % (len(right), len(left), module.name))
-                    for a, b in zip(left, right):
-                        module.aliases[a] = b
-                    continue
-                instance = re.match(r"([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$",
-                                    statement, re.S)
-                if not instance:
-                    raise NetlistError("unparsed statement in %s: %s" % (module.name, statement[:80]))
-                master, name, pins = instance.groups()
-                connections = {}
-                for pin, expression in re.findall(r"\.\s*(\w+)\s*\(\s*((?:[^()])*?)\s*\)", pins):
-                    connections[pin] = expression
-                module.instances[name] = (master, connections)
-            # A black-box stub never replaces the module's netlist
-            if module.name not in modules or len(module.instances) >= len(modules[module.name].instances):
-                modules[module.name] = module
+    for name, body in netlist_modules(paths):
+        module = Module(name)
+        # Skip the port list up to its closing parenthesis
+        body = body[body.index(";") + 1:] if ";" in body else body
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            declaration = re.match(r"(input|output|inout|wire|tri|supply0|supply1)\b\s*(?:wire\b)?\s*"
+                                   r"(\[\s*-?\d+\s*:\s*-?\d+\s*\])?\s*(.*)$", statement, re.S)
+            if declaration:
+                kind, width, names = declaration.groups()
+                for name in re.findall(r"\\\S+|[A-Za-z_][\w$]*", names):
+                    if width:
+                        module.ranges[name] = tuple(int(v) for v in re.findall(r"-?\d+", width))
+                    if kind in ("input", "output", "inout"):
+                        module.ports[name] = kind
+                continue
+            assign = re.match(r"assign\s+(.*?)\s*=\s*(.*)$", statement, re.S)
+            if assign:
+                left = expression_bits(module, assign.group(1))
+                right = expression_bits(module, assign.group(2))
+                if len(left) != len(right):
+                    raise NetlistError("assign of %d bits to %d in %s" % (len(right), len(left), module.name))
+                for a, b in zip(left, right):
+                    module.aliases[a] = b
+                continue
+            instance = re.match(r"([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$",
+                                statement, re.S)
+            if not instance:
+                raise NetlistError("unparsed statement in %s: %s" % (module.name, statement[:80]))
+            master, name, pins = instance.groups()
+            connections = {}
+            for pin, expression in re.findall(r"\.\s*(\w+)\s*\(\s*((?:[^()])*?)\s*\)", pins):
+                connections[pin] = expression
+            module.instances[name] = (master, connections)
+        # A black-box stub never replaces the module's netlist
+        if module.name not in modules or len(module.instances) >= len(modules[module.name].instances):
+            modules[module.name] = module
     return modules
 
 

@@ -16,6 +16,8 @@ import re
 import sys
 from collections import Counter
 
+from netlist_modules import netlist_modules
+
 VT_SUFFIXES = (("SLVT", "_SL"), ("LVT", "_L"), ("RVT", "_R"))
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
             "supply0", "supply1", "tri", "parameter", "localparam"}
@@ -31,20 +33,16 @@ def vt_of(master):
 def read_modules(paths):
     """{module: Counter of instantiated masters} from Verilog netlists."""
     modules = {}
-    for path in paths:
-        with open(path) as handle:
-            text = handle.read()
-        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
-        for match in re.finditer(r"\bmodule\s+(\S+?)\s*[(;#](.*?)\bendmodule\b", text, re.S):
-            masters = Counter()
-            for statement in match.group(2).split(";"):
-                words = re.match(r"\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(",
-                                 statement, re.S)
-                if words and words.group(1) not in KEYWORDS:
-                    masters[words.group(1)] += 1
-            # A black-box stub never replaces the module's netlist
-            if sum(masters.values()) >= sum(modules.get(match.group(1), Counter()).values()):
-                modules[match.group(1)] = masters
+    for name, body in netlist_modules(paths):
+        masters = Counter()
+        for statement in body.split(";"):
+            words = re.match(r"\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(",
+                             statement, re.S)
+            if words and words.group(1) not in KEYWORDS:
+                masters[words.group(1)] += 1
+        # A black-box stub never replaces the module's netlist
+        if sum(masters.values()) >= sum(modules.get(name, Counter()).values()):
+            modules[name] = masters
     return modules
 
 
