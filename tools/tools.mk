@@ -31,6 +31,14 @@ TOP_PNR_SETTINGS = tools/top_pnr.tcl
 # builder spends skew on data paths.
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew
 
+# Setup moves of the top's repairs after the clock tree and at global route.
+# With buffering allowed, the repair took out and put back about 1,000
+# buffers on paths that already met (rows 2b of its table), and the new
+# ones landed up to 50 um from their loads in the east channel: global
+# route overflow 730 to 1,330 where sizing alone left 270, with 100 ps of
+# setup slack at global route.
+PNR_TOP_SETUP_MOVES = size,swap,vt_swap
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
