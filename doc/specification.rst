@@ -381,6 +381,27 @@ The design has two modes. In ``func`` the core clock ``clk`` runs at
 floorplan. Each lane has its own scan ports. Clock gates are ``ICGx1`` cells
 behind one wrapper, with their test enable on ``scan_en``.
 
+The top has eight scan chains, one for each lane. Chain k of ``scan_in`` and
+``scan_out`` passes through one top flip-flop, both chains of its lane, and
+the other top flip-flops of its part of the die, as the table shows. Lane
+column c (0 to 3, west to east) serves chains 2c (secondary row) and 2c + 1
+(primary row). The SDFH flip-flop has an inverting output only, so each
+chain shifts out the complement of its input after an odd number of stages.
+
+========================= ===================================================
+Flip-flops                On a chain
+========================= ===================================================
+Core domain, top          yes, those of the chain's column slab and half
+Lanes                     yes, both lane chains in their top chain
+APB domain                no, so that no chain crosses between clocks
+2-flop synchronizers      no, each first stage feeds its second stage only
+Reset synchronizers       no, they have an asynchronous set
+========================= ===================================================
+
+The shift clock is ``clk``. Of the top's 5,733 flip-flops, 5,661 are on
+chains. The 66 of the APB domain, the 2 of the core domain's request
+synchronizer and the 4 of the reset synchronizers are not.
+
 12 Lane partition
 =================
 
@@ -544,10 +565,29 @@ or none, because the ASAP7 scan flip-flop has no asynchronous reset.
 Lanes use M1 and M2 rails with M5 and M6 straps, and bring VDD and VSS out as
 M6 pins. Each macro's M4 supply stripes are joined to the lane straps by a
 macro grid. The top has M8 and M9 straps over the whole die, stacked down to
-the lanes' M6 pins and to the channels' own M5 and M6 straps. IR analysis
-takes 1.5 mW for each macro. The 3% static drop is shared out as 1.0% within
-a lane, measured from its pins, and 2.0% at the top, measured from feed
-points at bump sites on M9, each rail on a 50 um pitch.
+the lanes' M6 pins through M7 and to the channels' own M5 and M6 straps. IR
+analysis takes 1.5 mW for each macro. The 3% static drop is shared out as
+1.0% within a lane, measured from its pins, and 2.0% at the top, measured
+from feed points at bump sites on M9, each rail on a 50 um pitch.
+
+M8 and M9 have about the sheet resistance of M7 in the kit's extraction
+rules, so they are laid as densely as the deck allows. The table gives the
+top's straps.
+
+====== ========= ======================== ====================================
+Layer  Width     Pitch for each rail      Joins
+====== ========= ======================== ====================================
+M5     0.12 um   5.4 um                   channel rails, through M2
+M6     0.288 um  5.4 um                   M5
+M7     0.544 um  10.8 um                  M6 in the channels, lane M6 pins
+M8     1.6 um    5.2 um (1.0 um spacing)  M7
+M9     1.6 um    5.2 um (1.0 um spacing)  M8, bump sites
+====== ========= ======================== ====================================
+
+The VDD bumps sit at (16 + 50i, 14 + 50j) um and the VSS bumps at
+(41 + 50i, 39 + 50j) um, so every point of the die is within 41 um of a bump
+of each rail in x. A pad of about 16 um feeds the three M9 straps of its
+rail under it.
 
 17 Timing budgets
 =================

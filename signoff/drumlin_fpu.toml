@@ -26,21 +26,106 @@ model = ["rtl/macro/fakeregfile_64x64.v"]
 # ---------------------------------------------------------------------------
 
 [power]
-# Bump sites on M9, each rail on a 50 um pitch, staggered so that every
-# 25 um of the die has a bump of one rail and both rails reach the east edge.
-# A bump pad is about 16 um across, so each is fed at three points 6 um apart
-# along the M9 strap under it.
+# Bump sites on M9, each rail on a 50 um pitch, the VSS array half a pitch
+# from the VDD array in x and y. A bump pad is about 16 um across and feeds
+# every M9 strap of its rail under it, at three points 6 um apart along the
+# strap. The lists below are written by scripts/bump_sites.py from the
+# routed top's DEF.
 sources.VDD = [
-    ["M9",   19.02,   13.02], ["M9",   19.02,   19.02], ["M9",   19.02,   25.02], ["M9",   69.02,   13.02], ["M9",   69.02,   19.02], ["M9",   69.02,   25.02], ["M9",  119.02,   13.02], ["M9",  119.02,   19.02], ["M9",  119.02,   25.02], ["M9",  169.02,   13.02], ["M9",  169.02,   19.02], ["M9",  169.02,   25.02], ["M9",  219.02,   13.02], ["M9",  219.02,   19.02], ["M9",  219.02,   25.02], ["M9",  269.02,   13.02], ["M9",  269.02,   19.02], ["M9",  269.02,   25.02], ["M9",  319.02,   13.02], ["M9",  319.02,   19.02], ["M9",  319.02,   25.02], ["M9",  369.02,   13.02], ["M9",  369.02,   19.02], ["M9",  369.02,   25.02],
-    ["M9",   19.02,   63.02], ["M9",   19.02,   69.02], ["M9",   19.02,   75.02], ["M9",   69.02,   63.02], ["M9",   69.02,   69.02], ["M9",   69.02,   75.02], ["M9",  119.02,   63.02], ["M9",  119.02,   69.02], ["M9",  119.02,   75.02], ["M9",  169.02,   63.02], ["M9",  169.02,   69.02], ["M9",  169.02,   75.02], ["M9",  219.02,   63.02], ["M9",  219.02,   69.02], ["M9",  219.02,   75.02], ["M9",  269.02,   63.02], ["M9",  269.02,   69.02], ["M9",  269.02,   75.02], ["M9",  319.02,   63.02], ["M9",  319.02,   69.02], ["M9",  319.02,   75.02], ["M9",  369.02,   63.02], ["M9",  369.02,   69.02], ["M9",  369.02,   75.02],
-    ["M9",   19.02,  113.02], ["M9",   19.02,  119.02], ["M9",   19.02,  125.02], ["M9",   69.02,  113.02], ["M9",   69.02,  119.02], ["M9",   69.02,  125.02], ["M9",  119.02,  113.02], ["M9",  119.02,  119.02], ["M9",  119.02,  125.02], ["M9",  169.02,  113.02], ["M9",  169.02,  119.02], ["M9",  169.02,  125.02], ["M9",  219.02,  113.02], ["M9",  219.02,  119.02], ["M9",  219.02,  125.02], ["M9",  269.02,  113.02], ["M9",  269.02,  119.02], ["M9",  269.02,  125.02], ["M9",  319.02,  113.02], ["M9",  319.02,  119.02], ["M9",  319.02,  125.02], ["M9",  369.02,  113.02], ["M9",  369.02,  119.02], ["M9",  369.02,  125.02],
-    ["M9",   19.02,  163.02], ["M9",   19.02,  169.02], ["M9",   19.02,  175.02], ["M9",   69.02,  163.02], ["M9",   69.02,  169.02], ["M9",   69.02,  175.02], ["M9",  119.02,  163.02], ["M9",  119.02,  169.02], ["M9",  119.02,  175.02], ["M9",  169.02,  163.02], ["M9",  169.02,  169.02], ["M9",  169.02,  175.02], ["M9",  219.02,  163.02], ["M9",  219.02,  169.02], ["M9",  219.02,  175.02], ["M9",  269.02,  163.02], ["M9",  269.02,  169.02], ["M9",  269.02,  175.02], ["M9",  319.02,  163.02], ["M9",  319.02,  169.02], ["M9",  319.02,  175.02], ["M9",  369.02,  163.02], ["M9",  369.02,  169.02], ["M9",  369.02,  175.02],
+    ["M9",    8.87,    8.00], ["M9",    8.87,   14.00], ["M9",    8.87,   20.00], ["M9",   14.07,    8.00], ["M9",   14.07,   14.00], ["M9",   14.07,   20.00],
+    ["M9",   19.27,    8.00], ["M9",   19.27,   14.00], ["M9",   19.27,   20.00], ["M9",   60.87,    8.00], ["M9",   60.87,   14.00], ["M9",   60.87,   20.00],
+    ["M9",   66.07,    8.00], ["M9",   66.07,   14.00], ["M9",   66.07,   20.00], ["M9",   71.27,    8.00], ["M9",   71.27,   14.00], ["M9",   71.27,   20.00],
+    ["M9",  112.87,    8.00], ["M9",  112.87,   14.00], ["M9",  112.87,   20.00], ["M9",  118.07,    8.00], ["M9",  118.07,   14.00], ["M9",  118.07,   20.00],
+    ["M9",  123.27,    8.00], ["M9",  123.27,   14.00], ["M9",  123.27,   20.00], ["M9",  159.67,    8.00], ["M9",  159.67,   14.00], ["M9",  159.67,   20.00],
+    ["M9",  164.87,    8.00], ["M9",  164.87,   14.00], ["M9",  164.87,   20.00], ["M9",  170.07,    8.00], ["M9",  170.07,   14.00], ["M9",  170.07,   20.00],
+    ["M9",  211.67,    8.00], ["M9",  211.67,   14.00], ["M9",  211.67,   20.00], ["M9",  216.87,    8.00], ["M9",  216.87,   14.00], ["M9",  216.87,   20.00],
+    ["M9",  222.07,    8.00], ["M9",  222.07,   14.00], ["M9",  222.07,   20.00], ["M9",  258.47,    8.00], ["M9",  258.47,   14.00], ["M9",  258.47,   20.00],
+    ["M9",  263.67,    8.00], ["M9",  263.67,   14.00], ["M9",  263.67,   20.00], ["M9",  268.87,    8.00], ["M9",  268.87,   14.00], ["M9",  268.87,   20.00],
+    ["M9",  310.47,    8.00], ["M9",  310.47,   14.00], ["M9",  310.47,   20.00], ["M9",  315.67,    8.00], ["M9",  315.67,   14.00], ["M9",  315.67,   20.00],
+    ["M9",  320.87,    8.00], ["M9",  320.87,   14.00], ["M9",  320.87,   20.00], ["M9",  362.47,    8.00], ["M9",  362.47,   14.00], ["M9",  362.47,   20.00],
+    ["M9",  367.67,    8.00], ["M9",  367.67,   14.00], ["M9",  367.67,   20.00], ["M9",  372.87,    8.00], ["M9",  372.87,   14.00], ["M9",  372.87,   20.00],
+    ["M9",    8.87,   58.00], ["M9",    8.87,   64.00], ["M9",    8.87,   70.00], ["M9",   14.07,   58.00], ["M9",   14.07,   64.00], ["M9",   14.07,   70.00],
+    ["M9",   19.27,   58.00], ["M9",   19.27,   64.00], ["M9",   19.27,   70.00], ["M9",   60.87,   58.00], ["M9",   60.87,   64.00], ["M9",   60.87,   70.00],
+    ["M9",   66.07,   58.00], ["M9",   66.07,   64.00], ["M9",   66.07,   70.00], ["M9",   71.27,   58.00], ["M9",   71.27,   64.00], ["M9",   71.27,   70.00],
+    ["M9",  112.87,   58.00], ["M9",  112.87,   64.00], ["M9",  112.87,   70.00], ["M9",  118.07,   58.00], ["M9",  118.07,   64.00], ["M9",  118.07,   70.00],
+    ["M9",  123.27,   58.00], ["M9",  123.27,   64.00], ["M9",  123.27,   70.00], ["M9",  159.67,   58.00], ["M9",  159.67,   64.00], ["M9",  159.67,   70.00],
+    ["M9",  164.87,   58.00], ["M9",  164.87,   64.00], ["M9",  164.87,   70.00], ["M9",  170.07,   58.00], ["M9",  170.07,   64.00], ["M9",  170.07,   70.00],
+    ["M9",  211.67,   58.00], ["M9",  211.67,   64.00], ["M9",  211.67,   70.00], ["M9",  216.87,   58.00], ["M9",  216.87,   64.00], ["M9",  216.87,   70.00],
+    ["M9",  222.07,   58.00], ["M9",  222.07,   64.00], ["M9",  222.07,   70.00], ["M9",  258.47,   58.00], ["M9",  258.47,   64.00], ["M9",  258.47,   70.00],
+    ["M9",  263.67,   58.00], ["M9",  263.67,   64.00], ["M9",  263.67,   70.00], ["M9",  268.87,   58.00], ["M9",  268.87,   64.00], ["M9",  268.87,   70.00],
+    ["M9",  310.47,   58.00], ["M9",  310.47,   64.00], ["M9",  310.47,   70.00], ["M9",  315.67,   58.00], ["M9",  315.67,   64.00], ["M9",  315.67,   70.00],
+    ["M9",  320.87,   58.00], ["M9",  320.87,   64.00], ["M9",  320.87,   70.00], ["M9",  362.47,   58.00], ["M9",  362.47,   64.00], ["M9",  362.47,   70.00],
+    ["M9",  367.67,   58.00], ["M9",  367.67,   64.00], ["M9",  367.67,   70.00], ["M9",  372.87,   58.00], ["M9",  372.87,   64.00], ["M9",  372.87,   70.00],
+    ["M9",    8.87,  108.00], ["M9",    8.87,  114.00], ["M9",    8.87,  120.00], ["M9",   14.07,  108.00], ["M9",   14.07,  114.00], ["M9",   14.07,  120.00],
+    ["M9",   19.27,  108.00], ["M9",   19.27,  114.00], ["M9",   19.27,  120.00], ["M9",   60.87,  108.00], ["M9",   60.87,  114.00], ["M9",   60.87,  120.00],
+    ["M9",   66.07,  108.00], ["M9",   66.07,  114.00], ["M9",   66.07,  120.00], ["M9",   71.27,  108.00], ["M9",   71.27,  114.00], ["M9",   71.27,  120.00],
+    ["M9",  112.87,  108.00], ["M9",  112.87,  114.00], ["M9",  112.87,  120.00], ["M9",  118.07,  108.00], ["M9",  118.07,  114.00], ["M9",  118.07,  120.00],
+    ["M9",  123.27,  108.00], ["M9",  123.27,  114.00], ["M9",  123.27,  120.00], ["M9",  159.67,  108.00], ["M9",  159.67,  114.00], ["M9",  159.67,  120.00],
+    ["M9",  164.87,  108.00], ["M9",  164.87,  114.00], ["M9",  164.87,  120.00], ["M9",  170.07,  108.00], ["M9",  170.07,  114.00], ["M9",  170.07,  120.00],
+    ["M9",  211.67,  108.00], ["M9",  211.67,  114.00], ["M9",  211.67,  120.00], ["M9",  216.87,  108.00], ["M9",  216.87,  114.00], ["M9",  216.87,  120.00],
+    ["M9",  222.07,  108.00], ["M9",  222.07,  114.00], ["M9",  222.07,  120.00], ["M9",  258.47,  108.00], ["M9",  258.47,  114.00], ["M9",  258.47,  120.00],
+    ["M9",  263.67,  108.00], ["M9",  263.67,  114.00], ["M9",  263.67,  120.00], ["M9",  268.87,  108.00], ["M9",  268.87,  114.00], ["M9",  268.87,  120.00],
+    ["M9",  310.47,  108.00], ["M9",  310.47,  114.00], ["M9",  310.47,  120.00], ["M9",  315.67,  108.00], ["M9",  315.67,  114.00], ["M9",  315.67,  120.00],
+    ["M9",  320.87,  108.00], ["M9",  320.87,  114.00], ["M9",  320.87,  120.00], ["M9",  362.47,  108.00], ["M9",  362.47,  114.00], ["M9",  362.47,  120.00],
+    ["M9",  367.67,  108.00], ["M9",  367.67,  114.00], ["M9",  367.67,  120.00], ["M9",  372.87,  108.00], ["M9",  372.87,  114.00], ["M9",  372.87,  120.00],
+    ["M9",    8.87,  158.00], ["M9",    8.87,  164.00], ["M9",    8.87,  170.00], ["M9",   14.07,  158.00], ["M9",   14.07,  164.00], ["M9",   14.07,  170.00],
+    ["M9",   19.27,  158.00], ["M9",   19.27,  164.00], ["M9",   19.27,  170.00], ["M9",   60.87,  158.00], ["M9",   60.87,  164.00], ["M9",   60.87,  170.00],
+    ["M9",   66.07,  158.00], ["M9",   66.07,  164.00], ["M9",   66.07,  170.00], ["M9",   71.27,  158.00], ["M9",   71.27,  164.00], ["M9",   71.27,  170.00],
+    ["M9",  112.87,  158.00], ["M9",  112.87,  164.00], ["M9",  112.87,  170.00], ["M9",  118.07,  158.00], ["M9",  118.07,  164.00], ["M9",  118.07,  170.00],
+    ["M9",  123.27,  158.00], ["M9",  123.27,  164.00], ["M9",  123.27,  170.00], ["M9",  159.67,  158.00], ["M9",  159.67,  164.00], ["M9",  159.67,  170.00],
+    ["M9",  164.87,  158.00], ["M9",  164.87,  164.00], ["M9",  164.87,  170.00], ["M9",  170.07,  158.00], ["M9",  170.07,  164.00], ["M9",  170.07,  170.00],
+    ["M9",  211.67,  158.00], ["M9",  211.67,  164.00], ["M9",  211.67,  170.00], ["M9",  216.87,  158.00], ["M9",  216.87,  164.00], ["M9",  216.87,  170.00],
+    ["M9",  222.07,  158.00], ["M9",  222.07,  164.00], ["M9",  222.07,  170.00], ["M9",  258.47,  158.00], ["M9",  258.47,  164.00], ["M9",  258.47,  170.00],
+    ["M9",  263.67,  158.00], ["M9",  263.67,  164.00], ["M9",  263.67,  170.00], ["M9",  268.87,  158.00], ["M9",  268.87,  164.00], ["M9",  268.87,  170.00],
+    ["M9",  310.47,  158.00], ["M9",  310.47,  164.00], ["M9",  310.47,  170.00], ["M9",  315.67,  158.00], ["M9",  315.67,  164.00], ["M9",  315.67,  170.00],
+    ["M9",  320.87,  158.00], ["M9",  320.87,  164.00], ["M9",  320.87,  170.00], ["M9",  362.47,  158.00], ["M9",  362.47,  164.00], ["M9",  362.47,  170.00],
+    ["M9",  367.67,  158.00], ["M9",  367.67,  164.00], ["M9",  367.67,  170.00], ["M9",  372.87,  158.00], ["M9",  372.87,  164.00], ["M9",  372.87,  170.00],
 ]
 sources.VSS = [
-    ["M9",    6.52,   38.02], ["M9",    6.52,   44.02], ["M9",    6.52,   50.02], ["M9",   56.52,   38.02], ["M9",   56.52,   44.02], ["M9",   56.52,   50.02], ["M9",  106.52,   38.02], ["M9",  106.52,   44.02], ["M9",  106.52,   50.02], ["M9",  156.52,   38.02], ["M9",  156.52,   44.02], ["M9",  156.52,   50.02], ["M9",  206.52,   38.02], ["M9",  206.52,   44.02], ["M9",  206.52,   50.02], ["M9",  256.52,   38.02], ["M9",  256.52,   44.02], ["M9",  256.52,   50.02], ["M9",  306.52,   38.02], ["M9",  306.52,   44.02], ["M9",  306.52,   50.02], ["M9",  356.52,   38.02], ["M9",  356.52,   44.02], ["M9",  356.52,   50.02],
-    ["M9",    6.52,   88.02], ["M9",    6.52,   94.02], ["M9",    6.52,  100.02], ["M9",   56.52,   88.02], ["M9",   56.52,   94.02], ["M9",   56.52,  100.02], ["M9",  106.52,   88.02], ["M9",  106.52,   94.02], ["M9",  106.52,  100.02], ["M9",  156.52,   88.02], ["M9",  156.52,   94.02], ["M9",  156.52,  100.02], ["M9",  206.52,   88.02], ["M9",  206.52,   94.02], ["M9",  206.52,  100.02], ["M9",  256.52,   88.02], ["M9",  256.52,   94.02], ["M9",  256.52,  100.02], ["M9",  306.52,   88.02], ["M9",  306.52,   94.02], ["M9",  306.52,  100.02], ["M9",  356.52,   88.02], ["M9",  356.52,   94.02], ["M9",  356.52,  100.02],
-    ["M9",    6.52,  138.02], ["M9",    6.52,  144.02], ["M9",    6.52,  150.02], ["M9",   56.52,  138.02], ["M9",   56.52,  144.02], ["M9",   56.52,  150.02], ["M9",  106.52,  138.02], ["M9",  106.52,  144.02], ["M9",  106.52,  150.02], ["M9",  156.52,  138.02], ["M9",  156.52,  144.02], ["M9",  156.52,  150.02], ["M9",  206.52,  138.02], ["M9",  206.52,  144.02], ["M9",  206.52,  150.02], ["M9",  256.52,  138.02], ["M9",  256.52,  144.02], ["M9",  256.52,  150.02], ["M9",  306.52,  138.02], ["M9",  306.52,  144.02], ["M9",  306.52,  150.02], ["M9",  356.52,  138.02], ["M9",  356.52,  144.02], ["M9",  356.52,  150.02],
-    ["M9",    6.52,  188.02], ["M9",    6.52,  194.02], ["M9",    6.52,  200.02], ["M9",   56.52,  188.02], ["M9",   56.52,  194.02], ["M9",   56.52,  200.02], ["M9",  106.52,  188.02], ["M9",  106.52,  194.02], ["M9",  106.52,  200.02], ["M9",  156.52,  188.02], ["M9",  156.52,  194.02], ["M9",  156.52,  200.02], ["M9",  206.52,  188.02], ["M9",  206.52,  194.02], ["M9",  206.52,  200.02], ["M9",  256.52,  188.02], ["M9",  256.52,  194.02], ["M9",  256.52,  200.02], ["M9",  306.52,  188.02], ["M9",  306.52,  194.02], ["M9",  306.52,  200.02], ["M9",  356.52,  188.02], ["M9",  356.52,  194.02], ["M9",  356.52,  200.02],
+    ["M9",   37.47,   33.00], ["M9",   37.47,   39.00], ["M9",   37.47,   45.00], ["M9",   42.67,   33.00], ["M9",   42.67,   39.00], ["M9",   42.67,   45.00],
+    ["M9",   47.87,   33.00], ["M9",   47.87,   39.00], ["M9",   47.87,   45.00], ["M9",   84.27,   33.00], ["M9",   84.27,   39.00], ["M9",   84.27,   45.00],
+    ["M9",   89.47,   33.00], ["M9",   89.47,   39.00], ["M9",   89.47,   45.00], ["M9",   94.67,   33.00], ["M9",   94.67,   39.00], ["M9",   94.67,   45.00],
+    ["M9",  136.27,   33.00], ["M9",  136.27,   39.00], ["M9",  136.27,   45.00], ["M9",  141.47,   33.00], ["M9",  141.47,   39.00], ["M9",  141.47,   45.00],
+    ["M9",  146.67,   33.00], ["M9",  146.67,   39.00], ["M9",  146.67,   45.00], ["M9",  183.07,   33.00], ["M9",  183.07,   39.00], ["M9",  183.07,   45.00],
+    ["M9",  188.27,   33.00], ["M9",  188.27,   39.00], ["M9",  188.27,   45.00], ["M9",  193.47,   33.00], ["M9",  193.47,   39.00], ["M9",  193.47,   45.00],
+    ["M9",  198.67,   33.00], ["M9",  198.67,   39.00], ["M9",  198.67,   45.00], ["M9",  235.07,   33.00], ["M9",  235.07,   39.00], ["M9",  235.07,   45.00],
+    ["M9",  240.27,   33.00], ["M9",  240.27,   39.00], ["M9",  240.27,   45.00], ["M9",  245.47,   33.00], ["M9",  245.47,   39.00], ["M9",  245.47,   45.00],
+    ["M9",  287.07,   33.00], ["M9",  287.07,   39.00], ["M9",  287.07,   45.00], ["M9",  292.27,   33.00], ["M9",  292.27,   39.00], ["M9",  292.27,   45.00],
+    ["M9",  297.47,   33.00], ["M9",  297.47,   39.00], ["M9",  297.47,   45.00], ["M9",  333.87,   33.00], ["M9",  333.87,   39.00], ["M9",  333.87,   45.00],
+    ["M9",  339.07,   33.00], ["M9",  339.07,   39.00], ["M9",  339.07,   45.00], ["M9",  344.27,   33.00], ["M9",  344.27,   39.00], ["M9",  344.27,   45.00],
+    ["M9",   37.47,   83.00], ["M9",   37.47,   89.00], ["M9",   37.47,   95.00], ["M9",   42.67,   83.00], ["M9",   42.67,   89.00], ["M9",   42.67,   95.00],
+    ["M9",   47.87,   83.00], ["M9",   47.87,   89.00], ["M9",   47.87,   95.00], ["M9",   84.27,   83.00], ["M9",   84.27,   89.00], ["M9",   84.27,   95.00],
+    ["M9",   89.47,   83.00], ["M9",   89.47,   89.00], ["M9",   89.47,   95.00], ["M9",   94.67,   83.00], ["M9",   94.67,   89.00], ["M9",   94.67,   95.00],
+    ["M9",  136.27,   83.00], ["M9",  136.27,   89.00], ["M9",  136.27,   95.00], ["M9",  141.47,   83.00], ["M9",  141.47,   89.00], ["M9",  141.47,   95.00],
+    ["M9",  146.67,   83.00], ["M9",  146.67,   89.00], ["M9",  146.67,   95.00], ["M9",  183.07,   83.00], ["M9",  183.07,   89.00], ["M9",  183.07,   95.00],
+    ["M9",  188.27,   83.00], ["M9",  188.27,   89.00], ["M9",  188.27,   95.00], ["M9",  193.47,   83.00], ["M9",  193.47,   89.00], ["M9",  193.47,   95.00],
+    ["M9",  198.67,   83.00], ["M9",  198.67,   89.00], ["M9",  198.67,   95.00], ["M9",  235.07,   83.00], ["M9",  235.07,   89.00], ["M9",  235.07,   95.00],
+    ["M9",  240.27,   83.00], ["M9",  240.27,   89.00], ["M9",  240.27,   95.00], ["M9",  245.47,   83.00], ["M9",  245.47,   89.00], ["M9",  245.47,   95.00],
+    ["M9",  287.07,   83.00], ["M9",  287.07,   89.00], ["M9",  287.07,   95.00], ["M9",  292.27,   83.00], ["M9",  292.27,   89.00], ["M9",  292.27,   95.00],
+    ["M9",  297.47,   83.00], ["M9",  297.47,   89.00], ["M9",  297.47,   95.00], ["M9",  333.87,   83.00], ["M9",  333.87,   89.00], ["M9",  333.87,   95.00],
+    ["M9",  339.07,   83.00], ["M9",  339.07,   89.00], ["M9",  339.07,   95.00], ["M9",  344.27,   83.00], ["M9",  344.27,   89.00], ["M9",  344.27,   95.00],
+    ["M9",   37.47,  133.00], ["M9",   37.47,  139.00], ["M9",   37.47,  145.00], ["M9",   42.67,  133.00], ["M9",   42.67,  139.00], ["M9",   42.67,  145.00],
+    ["M9",   47.87,  133.00], ["M9",   47.87,  139.00], ["M9",   47.87,  145.00], ["M9",   84.27,  133.00], ["M9",   84.27,  139.00], ["M9",   84.27,  145.00],
+    ["M9",   89.47,  133.00], ["M9",   89.47,  139.00], ["M9",   89.47,  145.00], ["M9",   94.67,  133.00], ["M9",   94.67,  139.00], ["M9",   94.67,  145.00],
+    ["M9",  136.27,  133.00], ["M9",  136.27,  139.00], ["M9",  136.27,  145.00], ["M9",  141.47,  133.00], ["M9",  141.47,  139.00], ["M9",  141.47,  145.00],
+    ["M9",  146.67,  133.00], ["M9",  146.67,  139.00], ["M9",  146.67,  145.00], ["M9",  183.07,  133.00], ["M9",  183.07,  139.00], ["M9",  183.07,  145.00],
+    ["M9",  188.27,  133.00], ["M9",  188.27,  139.00], ["M9",  188.27,  145.00], ["M9",  193.47,  133.00], ["M9",  193.47,  139.00], ["M9",  193.47,  145.00],
+    ["M9",  198.67,  133.00], ["M9",  198.67,  139.00], ["M9",  198.67,  145.00], ["M9",  235.07,  133.00], ["M9",  235.07,  139.00], ["M9",  235.07,  145.00],
+    ["M9",  240.27,  133.00], ["M9",  240.27,  139.00], ["M9",  240.27,  145.00], ["M9",  245.47,  133.00], ["M9",  245.47,  139.00], ["M9",  245.47,  145.00],
+    ["M9",  287.07,  133.00], ["M9",  287.07,  139.00], ["M9",  287.07,  145.00], ["M9",  292.27,  133.00], ["M9",  292.27,  139.00], ["M9",  292.27,  145.00],
+    ["M9",  297.47,  133.00], ["M9",  297.47,  139.00], ["M9",  297.47,  145.00], ["M9",  333.87,  133.00], ["M9",  333.87,  139.00], ["M9",  333.87,  145.00],
+    ["M9",  339.07,  133.00], ["M9",  339.07,  139.00], ["M9",  339.07,  145.00], ["M9",  344.27,  133.00], ["M9",  344.27,  139.00], ["M9",  344.27,  145.00],
+    ["M9",   37.47,  183.00], ["M9",   37.47,  189.00], ["M9",   37.47,  195.00], ["M9",   42.67,  183.00], ["M9",   42.67,  189.00], ["M9",   42.67,  195.00],
+    ["M9",   47.87,  183.00], ["M9",   47.87,  189.00], ["M9",   47.87,  195.00], ["M9",   84.27,  183.00], ["M9",   84.27,  189.00], ["M9",   84.27,  195.00],
+    ["M9",   89.47,  183.00], ["M9",   89.47,  189.00], ["M9",   89.47,  195.00], ["M9",   94.67,  183.00], ["M9",   94.67,  189.00], ["M9",   94.67,  195.00],
+    ["M9",  136.27,  183.00], ["M9",  136.27,  189.00], ["M9",  136.27,  195.00], ["M9",  141.47,  183.00], ["M9",  141.47,  189.00], ["M9",  141.47,  195.00],
+    ["M9",  146.67,  183.00], ["M9",  146.67,  189.00], ["M9",  146.67,  195.00], ["M9",  183.07,  183.00], ["M9",  183.07,  189.00], ["M9",  183.07,  195.00],
+    ["M9",  188.27,  183.00], ["M9",  188.27,  189.00], ["M9",  188.27,  195.00], ["M9",  193.47,  183.00], ["M9",  193.47,  189.00], ["M9",  193.47,  195.00],
+    ["M9",  198.67,  183.00], ["M9",  198.67,  189.00], ["M9",  198.67,  195.00], ["M9",  235.07,  183.00], ["M9",  235.07,  189.00], ["M9",  235.07,  195.00],
+    ["M9",  240.27,  183.00], ["M9",  240.27,  189.00], ["M9",  240.27,  195.00], ["M9",  245.47,  183.00], ["M9",  245.47,  189.00], ["M9",  245.47,  195.00],
+    ["M9",  287.07,  183.00], ["M9",  287.07,  189.00], ["M9",  287.07,  195.00], ["M9",  292.27,  183.00], ["M9",  292.27,  189.00], ["M9",  292.27,  195.00],
+    ["M9",  297.47,  183.00], ["M9",  297.47,  189.00], ["M9",  297.47,  195.00], ["M9",  333.87,  183.00], ["M9",  333.87,  189.00], ["M9",  333.87,  195.00],
+    ["M9",  339.07,  183.00], ["M9",  339.07,  189.00], ["M9",  339.07,  195.00], ["M9",  344.27,  183.00], ["M9",  344.27,  189.00], ["M9",  344.27,  195.00],
 ]
 
 # ---------------------------------------------------------------------------

@@ -37,12 +37,13 @@ proc build_top_grid {} {
   set m7_pitch            [expr {2 * $channel_pitch}]
   set m7_spacing          [expr {$m7_pitch / 2 - $m7_width}]
 
-  # Bumps land on M9, each rail on a 50 um pitch. A strap of each rail
-  # every half bump pitch, on M8 and on M9, puts one under every bump.
-  set bump_pitch          50.0
+  # M8 and M9 have about the sheet resistance of M7, so they are laid as
+  # close as the deck allows: straps of 1.6 um, the rails alternating at
+  # the 1.0 um spacing of wide metal. Each bump pad then covers three
+  # straps of its rail.
   set top_width           1.6
-  set top_pitch           [expr {$bump_pitch / 2}]
-  set top_spacing         [expr {$top_pitch / 2 - $top_width}]
+  set top_spacing         1.0
+  set top_pitch           [expr {2 * ($top_width + $top_spacing)}]
 
   # Via arrays above M6 need wider cut pitches than the defaults, for the
   # V6 spacing of 45 nm and the V8 spacing rule of the sign-off deck.
@@ -63,9 +64,9 @@ proc build_top_grid {} {
   add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_spacing \
     -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
   add_pdn_stripe -grid {top} -layer {M8} -width $top_width -spacing $top_spacing \
-    -pitch $top_pitch -offset [expr {$top_pitch / 4}]
+    -pitch $top_pitch -offset [expr {$top_width / 2}]
   add_pdn_stripe -grid {top} -layer {M9} -width $top_width -spacing $top_spacing \
-    -pitch $top_pitch -offset [expr {$top_pitch / 4}]
+    -pitch $top_pitch -offset [expr {$top_width / 2}]
 
   add_pdn_connect -grid {top} -layers {M1 M2}
   add_pdn_connect -grid {top} -layers {M2 M5}

@@ -209,7 +209,14 @@ proc pins::place_all {} {
     * [[[ord::get_db_tech] findLayer [lindex $end_layers 0]] getPitch]}]
   place_along_edge $apb_ports north \
     [expr {$middle_x - $apb_span / 2}] [expr {$middle_x + $apb_span / 2}] $end_layers
-  place_along_edge [with_prefix scan_] south \
+
+  # Each chain's input and output sit side by side, west to east in chain
+  # order, below the lane column that the chain passes through
+  set scan_ports [list scan_en]
+  foreach input [with_prefix scan_in] output [with_prefix scan_out] {
+    lappend scan_ports $input $output
+  }
+  place_along_edge $scan_ports south \
     [expr {$die_llx + $margin}] [expr {$die_urx - $margin}] $end_layers
 
   unsuppress_message PPL 70

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # place_post.tcl
-# Output buffer logic and reset synchronizers moved after placement
+# Output buffer cells, reset synchronizers and scan chains after placement
 # -----------------------------------------------------------------------------
 
 # Sourced after global placement. The placer leaves the merge and hold
@@ -196,3 +196,9 @@ proc reset_synchronizers {ports} {
 bit_logic::gather
 bit_logic::output_chains
 reset_synchronizers {rst_n apb_presetn}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]

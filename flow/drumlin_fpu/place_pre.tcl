@@ -1,17 +1,24 @@
 # -----------------------------------------------------------------------------
 # place_pre.tcl
-# Port buffers and store path cells placed ahead of global placement
+# Scan flops, port buffers and store path cells before placement
 # -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_swap.tcl]
 
 # -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
 
 # The flow adds no port buffers (DONT_BUFFER_PORTS), since most ports meet
-# a register or a lane pin directly. The APB decode inputs, st_ready and
-# apb_pslverr meet logic, and sign-off wants a buffer at every port that
-# switches, so these get one at their pin. The repair steps remove buffers
-# that do not pay for themselves, so these are marked dont_touch.
+# a register's data or scan pins or a lane pin directly. The APB decode
+# inputs, st_ready and apb_pslverr meet logic, and the two resets meet the
+# asynchronous sets of their synchronizers. Sign-off wants a buffer at every
+# port that switches, so these get one at their pin. The repair steps remove
+# buffers that do not pay for themselves, so these are marked dont_touch.
 proc port_buffers {cell} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -29,8 +36,10 @@ proc port_buffers {cell} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![$master isSequential]
-          && ![regexp {^(BUF|INV|TIE)} [$master getName]]} {
+      if {[$master isBlock] || [regexp {^(BUF|INV|TIE)} [$master getName]]} {
+        continue
+      }
+      if {![$master isSequential] || [[$iterm getMTerm] getName] ni {D SI SE CLK}} {
         set logic 1
       }
     }

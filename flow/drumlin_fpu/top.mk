@@ -27,11 +27,13 @@ TOP_CTS_ARGS := $(PNR_CTS_ARGS) $(TOP_MAX_SKEW) -sink_clustering_max_diameter 30
 TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
            WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
            TOP_NETLIST=$(abspath $(TOP_SYNTH)) LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) \
-           LANE_GDS=$(LANE_WORK)/final.gds POST_FLOORPLAN_TCL=$(CURDIR)/$(TOP_PNR_SETTINGS)
+           LANE_GDS=$(LANE_WORK)/final.gds POST_FLOORPLAN_TCL=$(CURDIR)/$(TOP_PNR_SETTINGS) \
+           SETUP_MOVE_SEQUENCE=$(PNR_TOP_SETUP_MOVES)
 
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl pins.tcl lanes.tcl pdn.tcl fastroute.tcl) \
                        $(TOP_PNR_SETTINGS)
-TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl store_registers.tcl row_fifos.tcl place_post.tcl place_def.tcl)
+TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl scan_swap.tcl store_registers.tcl row_fifos.tcl \
+                         place_post.tcl scan_stitch.tcl place_def.tcl)
 TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
 TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,layer_rc.tcl)
 
@@ -67,7 +69,7 @@ place-top:     $(TOP_RESULTS)/3_place.def
 # Register tree, lane trunk, latency balance and repair at both corners
 $(TOP_WORK)/cts.sha256: $(TOP_WORK)/place.sha256 FORCE
 	$(call hash_inputs,$< constraints/drumlin_fpu.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_CTS_HOOKS) \
-	    $(TOP_FLOW_DIR)/geometry.tcl,$(TOP_CTS_ARGS))
+	    $(TOP_FLOW_DIR)/geometry.tcl,$(TOP_CTS_ARGS) $(PNR_TOP_SETUP_MOVES))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.sha256 $(TOP_RESULTS)/3_place.odb
 	$(TOP_FLOW) do-cts
