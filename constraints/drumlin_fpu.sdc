@@ -46,6 +46,10 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The cells' own 320 ps slew limit, set on the output ports as well, so that
+# the layout's repairs size the drivers of the long store port wires
+set_max_transition 320 [all_outputs]
+
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------

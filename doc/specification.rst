@@ -570,8 +570,8 @@ analysis takes 1.5 mW for each macro. The 3% static drop is shared out as
 1.0% within a lane, measured from its pins, and 2.0% at the top, measured
 from feed points at bump sites on M9, each rail on a 50 um pitch.
 
-M8 and M9 have about the sheet resistance of M7 in the kit's extraction
-rules, so they are laid as densely as the deck allows. The table gives the
+The static drop analysis takes M8 and M9 at 0.4 ohm a square, as M7, so
+they are laid as densely as the deck allows. The table gives the
 top's straps.
 
 ====== ========= ======================== ====================================
@@ -579,12 +579,14 @@ Layer  Width     Pitch for each rail      Joins
 ====== ========= ======================== ====================================
 M5     0.12 um   5.4 um                   channel rails, through M2
 M6     0.288 um  5.4 um                   M5
-M7     0.544 um  10.8 um                  M6 in the channels, lane M6 pins
+M7     0.544 um  11.448 um, in pairs      M6 in the channels, lane M6 pins
 M8     1.6 um    5.2 um (1.0 um spacing)  M7
 M9     1.6 um    5.2 um (1.0 um spacing)  M8, bump sites
 ====== ========= ======================== ====================================
 
-The VDD bumps sit at (16 + 50i, 14 + 50j) um and the VSS bumps at
+The M7 straps come in VDD and VSS pairs 1.4 um apart, eight pairs to a lane
+column of 91.584 um, with a pair over the middle of every lane. The VDD
+bumps sit at (16 + 50i, 14 + 50j) um and the VSS bumps at
 (41 + 50i, 39 + 50j) um, so every point of the die is within 41 um of a bump
 of each rail in x. A pad of about 16 um feeds the three M9 straps of its
 rail under it.

@@ -145,10 +145,10 @@ sdc  = ["constraints/drumlin_fpu.sdc"]
 # ---------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "gen_pair*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched by the layout flow"
+reason = "scan flip-flops are swapped in and stitched by the layout flow, which also moves the lanes' scan inputs from their tie cells onto the chains; the lane's own equivalence check proves it equal, with scan_en at 0, to its RTL, which leaves scan_in unread, so they are held at the RTL's 0"
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings

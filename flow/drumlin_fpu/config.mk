@@ -96,6 +96,13 @@ export POST_CTS_TCL           = $(TOP_CONFIG_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(TOP_CONFIG_DIR)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_CONFIG_DIR)/route_post.tcl
+
+# ---------------------------------------------------------------------------
 # Reports and GDS
 # ---------------------------------------------------------------------------
 

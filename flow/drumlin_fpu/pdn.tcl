@@ -6,6 +6,33 @@
 # The flow sources this file at its top level, so the grid is built in a
 # procedure and its sizes stay out of the flow's variables.
 
+# Lane x positions, in um
+proc lane_middles {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set middles {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend middles [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  return [lsort -real -unique $middles]
+}
+
+proc lane_middle {} {
+  lindex [lane_middles] 0
+}
+
+proc lane_column_pitch {} {
+  set middles [lane_middles]
+  expr {[lindex $middles 1] - [lindex $middles 0]}
+}
+
+proc core_left {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}
+}
+
 proc build_top_grid {} {
   # ---------------------------------------------------------------------------
   # Global connections
@@ -30,12 +57,17 @@ proc build_top_grid {} {
   set m6_spacing          0.096
   set channel_pitch       5.4
 
-  # M7 joins the lanes' M6 pins and the channels' M6 straps to M8. Two
-  # channel pitches keep its share of M7, the top's only layer across the
-  # lanes, near 10%.
+  # M7 joins the lanes' M6 pins and the channels' M6 straps to M8. Its
+  # straps come in VDD and VSS pairs, eight pairs to a lane column, with a
+  # pair over the middle of every lane. Spread evenly on a 10.8 um pitch,
+  # the lanes' middles fell alternately near a VDD and a VSS strap, and a
+  # lane dropped up to half as far again on the rail whose strap was far.
+  # M7's share, the top's only layer across the lanes, stays near 10%.
   set m7_width            0.544
-  set m7_pitch            [expr {2 * $channel_pitch}]
-  set m7_spacing          [expr {$m7_pitch / 2 - $m7_width}]
+  set m7_spacing          0.856
+  set m7_pitch            [expr {[lane_column_pitch] / 8}]
+  set m7_offset           [expr {fmod([lane_middle] - ($m7_width + $m7_spacing) / 2 \
+                                      - [core_left], $m7_pitch)}]
 
   # M8 and M9 have about the sheet resistance of M7, so they are laid as
   # close as the deck allows: straps of 1.6 um, the rails alternating at
@@ -62,7 +94,7 @@ proc build_top_grid {} {
   add_pdn_stripe -grid {top} -layer {M6} -width $m6_width -spacing $m6_spacing \
     -pitch $channel_pitch -offset 0.513
   add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_spacing \
-    -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+    -pitch $m7_pitch -offset $m7_offset
   add_pdn_stripe -grid {top} -layer {M8} -width $top_width -spacing $top_spacing \
     -pitch $top_pitch -offset [expr {$top_width / 2}]
   add_pdn_stripe -grid {top} -layer {M9} -width $top_width -spacing $top_spacing \

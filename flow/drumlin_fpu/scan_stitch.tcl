@@ -20,6 +20,7 @@
 namespace eval top_scan {
   variable columns      4
   variable column_width 5.4
+  variable buffer_cell  BUFx2_ASAP7_75t_R
 }
 
 proc top_scan::centre {inst} {
@@ -150,6 +151,24 @@ proc top_scan::output_net {block iterm name} {
   return $net
 }
 
+# A buffer beside an output pin, kept through the repairs
+proc top_scan::port_buffer {block net bterm} {
+  variable buffer_cell
+  set name  [string map {[ _ ] {}} [$bterm getName]]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
+  set out   [odb::dbNet_create $block port_buffer_net_$name]
+  set core  [$block getCoreArea]
+  set box   [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [[$inst getMaster] getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $inst setDoNotTouch 1
+  return $out
+}
+
 proc top_scan::stitch {} {
   variable columns
   variable column_width
@@ -230,14 +249,14 @@ proc top_scan::stitch {} {
         set net [output_net $block [$inst findITerm QN] "scan_link_${chain}_[incr link]"]
       }
 
-      # To the scan output, which leaves its tie cell
+      # Port buffer to the scan output, which leaves its tie cell
       set output [$block findBTerm "scan_out\[$chain\]"]
       set tied   [$output getNet]
       if {$tied ne "NULL"} {
         $output disconnect
         release $tied
       }
-      $output connect $net
+      $output connect [port_buffer $block $net $output]
 
       utl::info FLW 7812 "Scan chain $chain: one top flop, [$lane getName], then [expr {[llength $order] + 1}] top flops."
     }

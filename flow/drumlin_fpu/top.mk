@@ -35,6 +35,8 @@ TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl p
 TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl scan_swap.tcl store_registers.tcl row_fifos.tcl \
                          place_post.tcl scan_stitch.tcl place_def.tcl)
 TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+TOP_GRT_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,grt_post.tcl)
+TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,route_post.tcl)
 TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,layer_rc.tcl)
 
 # ---------------------------------------------------------------------------
@@ -76,14 +78,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.sha256 $(TOP_RESULTS)/3_place.odb
 
 # Global route with repair
 $(TOP_WORK)/grt.sha256: $(TOP_WORK)/cts.sha256 FORCE
-	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk,)
+	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_GRT_HOOKS),)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.sha256 $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-5_1_grt
 
 # Detailed route and fill cells
 $(TOP_WORK)/route.sha256: $(TOP_WORK)/grt.sha256 FORCE
-	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk,)
+	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_ROUTE_HOOKS),)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.sha256 $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

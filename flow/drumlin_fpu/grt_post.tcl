@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# grt_post.tcl
+# Slew and load repair after the timing repair
+# -----------------------------------------------------------------------------
+
+# The flow repairs slew ahead of timing at global route, and the timing
+# repair then sizes cells down where paths have room. The inverters that
+# drive the store ports, each with about 50 um of wire, came out up to
+# 250 ps over the 320 ps slew limit at sign-off, against 85 ps over on the
+# global routes. Slew and load are repaired once more here, with margins for
+# that difference.
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
+detailed_placement
+global_route -end_incremental
