@@ -108,9 +108,25 @@ proc bit_logic::gather {} {
 # The inverter behind each store output register's QN, and any buffer up
 # to the port, go beside the register too. Left where the placer puts them,
 # some sit beyond the pin and the wire crosses the busiest cut twice.
+#
+# The cell that drives the port becomes a size-4 inverter or buffer and is
+# kept at that size. Its wire runs about 50 um north to the pin, and where
+# routing has to go round the band's busiest cut, up to 200 um. Sized by the
+# repairs for the direct route, an INVx1 then reached 550 ps of slew at the
+# port against 320 ps.
+proc bit_logic::port_driver {cell} {
+  set name   [[$cell getMaster] getName]
+  set strong [[ord::get_db] findMaster [regsub {x\d+[a-z]*_ASAP7} $name x4_ASAP7]]
+  if {$strong ne "NULL" && $strong ne [$cell getMaster]} {
+    $cell swapMaster $strong
+  }
+  $cell setDoNotTouch 1
+}
+
 proc bit_logic::output_chains {} {
   set block [ord::get_db_block]
   set moved 0
+  set sized 0
   foreach bterm [$block getBTerms] {
     if {![string match st_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
       continue
@@ -146,13 +162,18 @@ proc bit_logic::output_chains {} {
     if {$register eq "NULL" || [$register getPlacementStatus] ne "FIRM"} {
       continue
     }
+    if {[llength $chain] > 0} {
+      port_driver [lindex $chain 0]
+      incr sized
+    }
     set box [$register getBBox]
     foreach cell $chain {
       $cell setLocation [expr {[$box xMin] - [[$cell getMaster] getWidth]}] [$box yMin]
       incr moved
     }
   }
-  utl::info FLW 7603 "Moved $moved store output inverters and buffers beside their registers."
+  utl::info FLW 7603 "Moved $moved store output inverters and buffers beside their registers,\
+    $sized of them sized to drive their ports."
 }
 
 # -----------------------------------------------------------------------------
