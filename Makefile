@@ -254,7 +254,7 @@ doc/images/fpu_lane_route.png: $(BUILD)/fpu_lane/fpu_lane_route.png
 doc/images/drumlin_fpu_route.png: $(BUILD)/drumlin_fpu/drumlin_fpu_route.png
 	$(reduce_picture)
 
-doc-images: doc/images/fpu_lane_route.png
+doc-images: doc/images/fpu_lane_route.png doc/images/drumlin_fpu_route.png
 
 # ---------------------------------------------------------------------------
 # Test inputs

@@ -106,7 +106,7 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_CONFIG_DIR)/route_post.tcl
 # Reports and GDS
 # ---------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(TOP_CONFIG_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_CONFIG_DIR)/final_pre.tcl
 
 # The lanes come from their own GDS. Their register-file macros have no
 # layout of their own.

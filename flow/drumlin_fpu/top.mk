@@ -37,7 +37,7 @@ TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl scan_swap.tcl 
 TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
 TOP_GRT_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,grt_post.tcl)
 TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,route_post.tcl)
-TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,layer_rc.tcl)
+TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,final_pre.tcl layer_rc.tcl port_drivers.tcl)
 
 # ---------------------------------------------------------------------------
 # Floorplan and placement
