@@ -27,11 +27,20 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 07   top          sign-off      +123        0          +14.2     60         0     3,911
 09   top          sign-off      +123        0          +14.2     60         0     3,911
 11   top          sign-off      +123        0          +14.2     60         0     3,911
+12   top          sign-off      +25.9       0          +4.4      270        0     4,446
+13   top          route         \-          \-         \-        218        298   \-
+14   top          GDS           \-          \-         \-        218        0     \-
+15   top          GDS           +119.7      0          \-        186        0     \-
+16   lane         sign-off      +32.1       0          +12.5     0          0     2,540
+16   top          sign-off      +109        0          +13.9     186        0     4,430
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
 357 ps until run 09. Overflow is over the reserve-adjusted capacity. Run 08
-(own checks) is not a layout run and has no row.
+(own checks) is not a layout run and has no row. Run 13 stopped in detailed
+routing with 298 violations, and run 14 closed them with the reroute step;
+run 15's setup figure is the flow's own final report, since its sign-off
+run was stopped early. Runs 12 to 16 carry top scan chains.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
