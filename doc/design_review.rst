@@ -87,3 +87,50 @@ in the north and south channels, the crossbar wires straight across the
 centre channel, the 1,536 bypass select bits, the cross-operand cycle at 600
 to 650 ps in RVT, the ECO's instance count (about 580 port buffers and their
 repeaters), and the size of each level for sign-off.
+
+3 Review of later changes
+=========================
+
+Three changes after the first review were reviewed the same way, from the
+requirements and the specification alone: the store FIFO entries grouped by
+partner pair (section 14), the top scan chains (section 11) and the top
+power grid (section 16). The table lists what that review showed.
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-14   medium   If the placer puts the merge of a      No change. The layout keeps each       Run 16: detailed routing closed in its
+                 pair group in the output band, the     bit's merge and hold cells beside its  first call; the cut is not counted on
+                 band's top cut carries about 800       head register; the FIFO read logic is  the routed design
+                 wires against 770 tracks.              not fixed to its corner.
+DR-15   medium   A far-corner doubleword from a         No change. The path is timed at        Run 16 sign-off: setup +109 ps at SS
+                 column 0 lane runs about 546 um in     sign-off with extracted wires.         over every path in func mode
+                 its first store cycle, past the
+                 plan's 540 um reach.
+DR-16   medium   The east channel's 770 tracks are      No change to the plan's figure. A      Runs 12 to 14: 298 violations left by
+                 raw; the channel's own M5 and M7       reroute step after detailed routing    detailed routing in run 13, cleared by
+                 straps and vias leave about 715, so    stands in reserve, and the store port  one reroute in run 14; run 16 routed
+                 612 to 640 wires use 86 to 90%.        drivers are sized for detours.         in its first call
+DR-17   medium   During scan test the unscanned APB     In test ``apb_presetn`` is held low    Not covered: no capture test exists;
+                 and synchronizer flip-flops capture    and ``rst_n`` high, and the clocks     the shift check covers the chains, and
+                 values that no chain set.              are asynchronous in both modes         sign-off's crossings check the modes
+                                                        (section 11).
+DR-18   low      Flip-flops behind a top-level clock    No change. The top has no clock        Synthesized top: 5,733 flip-flops, all
+                 gate would be left off the chains.     gate; the swap counts 68 plain         on ``clk`` or ``apb_pclk``; swap log of
+                                                        flip-flops, all accounted for.         run 16
+DR-19   low      The primary-row scan ports meet        Section 17 names the scan ports as an  Run 16 sign-off: func-mode slack and
+                 flip-flops about 110 um away, not      exception; ``scan_en`` is held at 0    port budgets pass
+                 beside their pins.                     in func mode.
+DR-20   low      A 16 um bump pad holds three 1.6 um    Section 16 says that a bump feeds the  Run 16 sign-off: static drop 1.46%
+                 straps in full only in some columns.   straps whose middles lie within 8 um   and 1.23% with 288 and 264 feed
+                                                        of its centre, three or four.          points
+======= ======== ====================================== ====================================== ===========================================
+
+The review also worked through these and found them sound: the 6-cycle
+store latency and the order of store data with the pair grouping, the ECO's
+output wires (about a quarter of the die height in both revisions), the M7
+share over the lanes with the paired straps (about 11% per 11.448 um), the
+alignment of a strap pair to every lane's middle in both rows, the M8 and
+M9 pitch of 5.2 um for each rail, the split of the 3% drop, and that no
+chain can start, end or pass through a synchronizer or reset flip-flop.
+

@@ -400,7 +400,11 @@ Reset synchronizers       no, they have an asynchronous set
 
 The shift clock is ``clk``. Of the top's 5,733 flip-flops, 5,661 are on
 chains. The 66 of the APB domain, the 2 of the core domain's request
-synchronizer and the 4 of the reset synchronizers are not.
+synchronizer and the 4 of the reset synchronizers are not. During scan
+test, ``apb_presetn`` is held low and ``rst_n`` high, so the APB domain
+stays in reset and the request synchronizer settles to a known value two
+cycles into the shift. ``clk`` and ``apb_pclk`` are asynchronous in both
+modes.
 
 12 Lane partition
 =================
@@ -588,8 +592,8 @@ The M7 straps come in VDD and VSS pairs 1.4 um apart, eight pairs to a lane
 column of 91.584 um, with a pair over the middle of every lane. The VDD
 bumps sit at (16 + 50i, 14 + 50j) um and the VSS bumps at
 (41 + 50i, 39 + 50j) um, so every point of the die is within 41 um of a bump
-of each rail in x. A pad of about 16 um feeds the three M9 straps of its
-rail under it.
+of each rail in x. A pad of about 16 um feeds the M9 straps of its rail
+whose middles lie within 8 um of its centre, three or four of them.
 
 17 Timing budgets
 =================
@@ -616,7 +620,11 @@ Every port connects straight to a register beside its pin, except
 ``st_ready``, which must act in the cycle it arrives. It drives the output
 buffer's advance and the load enables of the roughly 580 store output
 registers through a buffer tree inside its budget, and only a registered
-copy returns store entries to the issue unit.
+copy returns store entries to the issue unit. The scan ports of the
+primary-row chains are the other exception: their first and last top
+flip-flops lie in the north half of the die, up to about 110 um from their
+pins on the south edge, which the 50% budget covers. ``scan_en`` reaches
+every scan flip-flop through a buffer tree and is held at 0 in func mode.
 
 The lane's ports are budgeted inside the top's cycles. The control inputs
 that are registered at the lane pin have the rest of DST. The read
