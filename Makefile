@@ -114,7 +114,7 @@ LANE_FLOW      = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW_DIR)/config.mk 
 LANE_MAX_SKEW := 30
 LANE_CTS_ARGS := $(PNR_CTS_ARGS) $(LANE_MAX_SKEW)
 
-LANE_FLOORPLAN_HOOKS := $(addprefix $(LANE_FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
+LANE_FLOORPLAN_HOOKS := $(addprefix $(LANE_FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl) flow/scan_twin.tcl
 LANE_PLACE_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,scan_stitch.tcl place_def.tcl)
 LANE_CTS_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,cts_pre.tcl cts_post.tcl report_lane.tcl)
 LANE_GRT_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,grt_post.tcl report_lane.tcl)

@@ -12,7 +12,8 @@
 # whose first stage must feed its second stage and nothing else. The reset
 # synchronizers' flops have an asynchronous set and no scan twin.
 
-set db    [ord::get_db]
+source [file join [file dirname [info script]] .. scan_twin.tcl]
+
 set block [ord::get_db_block]
 
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -33,26 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach inst $flops {
-  set plain [[$inst getMaster] getName]
-  set twin  [$db findMaster [regsub {^DFFHQN} $plain SDFH]]
-  if {$twin eq "NULL"} {
-    utl::error FLW 7801 "No scan twin for $plain."
-  }
-
-  set name [$inst getName]
-  set nets {}
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-
-  odb::dbInst_destroy $inst
-  set scan [odb::dbInst_create $block $twin $name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$scan findITerm $pin] connect $net
-    }
-  }
-  [$scan findITerm SE] connect $scan_en
+  scan_twin $inst $scan_en
 }
 
 utl::info FLW 7802 "Swapped [llength $flops] core-domain flops for scan flops, kept $kept plain."

@@ -8,7 +8,8 @@
 # stitched after the first global placement. Flops with an asynchronous set
 # or reset (DFFASRHQN) have no scan twin and are left as they are.
 
-set db    [ord::get_db]
+source [file join [file dirname [info script]] .. scan_twin.tcl]
+
 set block [ord::get_db_block]
 
 set scan_en [[$block findBTerm scan_en] getNet]
@@ -24,29 +25,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set swapped 0
 foreach inst $flops {
-    set plain [[$inst getMaster] getName]
-    set twin  [$db findMaster [regsub {^DFFHQN} $plain SDFH]]
-    if {$twin eq "NULL"} {
-        error "No scan twin for $plain"
-    }
-
-    set name [$inst getName]
-    set nets {}
-    foreach pin {D CLK QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-
-    odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block $twin $name]
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$scan findITerm $pin] connect $net
-        }
-    }
-    [$scan findITerm SE] connect $scan_en
-    incr swapped
+    scan_twin $inst $scan_en
 }
 
-puts "Swapped $swapped flops for scan flops"
+puts "Swapped [llength $flops] flops for scan flops"
