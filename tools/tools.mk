@@ -72,3 +72,18 @@ OWN_SIM = poppy sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN_TH
 
 # A timing session of its own, for the flat timing of both levels
 OWN_TIMER = $(PNR_EXE) -exit -no_init -threads $(OWN_THREADS)
+
+# ---------------------------------------------------------------------------
+# Presence
+# ---------------------------------------------------------------------------
+
+# Fails with the name of the first implementation tool that is missing
+TOOL_COMMANDS := gatesyn $(PNR_EXE) poppy eqcheck
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "CI FAIL: missing tool $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(TOOL_COMMANDS)"
+
+.PHONY: check-tools
