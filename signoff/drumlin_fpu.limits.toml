@@ -97,3 +97,13 @@ load_ff    = 5.0
 [[goal]]
 figure = "bench_fma_per_cycle"
 min    = 8.0
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Die of the top at RTL freeze, 382.05 x 203.04 um: eight lanes at the 50%
+# lane utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 77600

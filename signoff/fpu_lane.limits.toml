@@ -35,3 +35,13 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Die of the lane at RTL freeze, 83.646 x 83.700 um, sized for the 50% lane
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7010
