@@ -47,11 +47,15 @@ SYNTH_DONT_USE := $(filter-out ICG*,$(FLOW_DONT_USE)) DFFHQNx2_* DFFHQNx3_* SDF*
 # Content stamps
 # ---------------------------------------------------------------------------
 
-# A stage's stamp holds the hashes of its input files and settings, and is
-# rewritten only when they change, so a stage reruns on content, not dates.
+# A stage's stamp holds the hashes of its input files, in a fixed order, and
+# of its settings, and is rewritten only when they change, so a stage reruns
+# on content, not on dates or on the folder it was built in. The thread count
+# is a setting, because the layout steps give other results at another count.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)' | sha256sum; } > $@.new
+	@sha256sum $(1) > $@.files
+	@{ cut -d' ' -f1 $@.files; echo '$(2) threads $(THREADS)' | sha256sum; } > $@.new
+	@rm -f $@.files
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
