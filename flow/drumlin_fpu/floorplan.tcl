@@ -35,3 +35,12 @@ proc geometry::size_die {} {
 }
 
 geometry::size_die
+
+# -----------------------------------------------------------------------------
+# Cells left out
+# -----------------------------------------------------------------------------
+
+# The floorplan step sizes cells for setup before any later step reads the
+# dont-use list, so the list is applied here too. Without it the lane took
+# 917 INVxp33 and 247 NAND2xp67 and NOR2xp67 cells, which the list bars.
+set_dont_use $::env(DONT_USE_CELLS)

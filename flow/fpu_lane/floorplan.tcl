@@ -54,3 +54,12 @@ set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
 
 puts [format "Lane outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %s" \
           $cell_area $macro_area $width $height $::env(DIE_AREA)]
+
+# ---------------------------------------------------------------------------
+# Cells left out
+# ---------------------------------------------------------------------------
+
+# The floorplan step sizes cells for setup before any later step reads the
+# dont-use list, so the list is applied here too. Without it the lane took
+# 917 INVxp33 and 247 NAND2xp67 and NOR2xp67 cells, which the list bars.
+set_dont_use $::env(DONT_USE_CELLS)
