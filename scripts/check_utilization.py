@@ -6,7 +6,8 @@
 """Standard-cell area over the core area free of macros, from a routed DEF.
 
 Taps count as cells, as in the specification's area budget. Fill and decap
-cells do not. Exits with 1 when the share is over the limit.
+cells do not. Cells and macros over the whole core are printed beside it and
+not judged. Exits with 1 when the share is over the limit.
 """
 
 import argparse
@@ -37,11 +38,13 @@ def main():
     areas = utilization(design, masters)
     free = areas["core"] - areas["macros"]
     share = 100 * areas["cells"] / free
+    whole = 100 * (areas["cells"] + areas["macros"]) / areas["core"]
     passed = share <= args.limit
     print("check %s %s %.1f%% against %.0f%% (cells %.1f um2 with %.1f um2 of taps, fill left out,"
-          " over %.1f um2 of core free of macros, %s)"
+          " over %.1f um2 of core free of macros), whole core %.1f%% not judged (cells and %.1f um2"
+          " of macros over %.1f um2), %s"
           % (args.name, "PASS" if passed else "FAIL", share, args.limit, areas["cells"], areas["taps"],
-             free, args.def_file))
+             free, whole, areas["macros"], areas["core"], args.def_file))
     return 0 if passed else 1
 
 

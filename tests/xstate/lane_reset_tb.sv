@@ -67,9 +67,7 @@ module lane_reset_tb;
         return count;
     endfunction
 
-    // flg_raised is judged, because the top gathers it into the sticky flags
-    // in every cycle. scan_out is reported only: in func mode it shows the
-    // last flop of each chain, which may be a data register with no reset.
+    // Judged and reported outputs
     initial begin
         int flags_unknown;
         int scan_unknown [2];
@@ -94,6 +92,10 @@ module lane_reset_tb;
             checked++;
         end
 
+        $display("  judged: flg_raised (gathered into the sticky flags in every cycle)");
+        $display("  not judged: xop_a_out, xop_c_out (data, used by the partner only in a valid slot)");
+        $display("  not judged: st_data (data, taken by the top only after a store)");
+        $display("  not judged: scan_out (the last flop of a chain is placed by location and may have no reset)");
         $display("  data after reset, not judged: xop_a_out %0d, xop_c_out %0d, st_data %0d unknown bits",
                  unknown_bits(xop_a_out, 64), unknown_bits(xop_c_out, 64), unknown_bits(st_data, 64));
         $display("  scan_out, not judged: unknown in %0d and %0d of %0d samples (bits 0 and 1)",

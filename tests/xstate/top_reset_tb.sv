@@ -117,13 +117,19 @@ module top_reset_tb;
         repeat (IDLE_CYCLES) @(posedge clk);
         repeat (2) @(posedge apb_pclk);
 
+        $display("  judged: iss_credit, st_valid, cmp_valid, apb_pready, apb_pslverr (control, known from reset on)");
+        $display("  not judged: st_thread, st_data, st_byte_en (qualified by st_valid)");
+        $display("  not judged: cmp_thread (qualified by cmp_valid)");
+        $display("  not judged: apb_prdata (qualified by apb_pready in a read)");
+        $display("  not judged: scan_out (the last flop of a chain is placed by location and may have no reset)");
         $display("  core outputs iss_credit, st_valid, cmp_valid: %0d unknown of %0d cycle samples",
                  core_unknown, core_samples);
         $display("  apb outputs apb_pready, apb_pslverr: %0d unknown of %0d cycle samples",
                  apb_unknown, apb_samples);
-        $display("  not judged: st_data %0d, apb_prdata %0d, scan_out %0d unknown bits at the end",
-                 $countbits(st_data, 1'bx, 1'bz), $countbits(apb_prdata, 1'bx, 1'bz),
-                 $countbits(scan_out, 1'bx, 1'bz));
+        $display("  not judged: st_thread %0d, st_data %0d, st_byte_en %0d, cmp_thread %0d, apb_prdata %0d, scan_out %0d unknown bits at the end",
+                 $countbits(st_thread, 1'bx, 1'bz), $countbits(st_data, 1'bx, 1'bz),
+                 $countbits(st_byte_en, 1'bx, 1'bz), $countbits(cmp_thread, 1'bx, 1'bz),
+                 $countbits(apb_prdata, 1'bx, 1'bz), $countbits(scan_out, 1'bx, 1'bz));
         if (core_unknown || apb_unknown) begin
             $display("check %s FAIL %0d core and %0d APB samples unknown after %0d reset cycles",
                      check_name, core_unknown, apb_unknown, RESET_CYCLES);
