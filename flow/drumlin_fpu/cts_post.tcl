@@ -202,6 +202,7 @@ lane_clock::build_trunk
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 lane_clock::balance
+port_clock::balance [port_clock::build]
 
 # Port budgets against the balanced tree
 read_sdc $::env(TOP_SDC_FILE)

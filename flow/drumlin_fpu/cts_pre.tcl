@@ -25,3 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 7501 "[llength $::top_lane_clock_pins] lane clock pins taken off the clock."
+
+# The load return registers get a branch of their own after the tree
+source [file join [file dirname [info script]] port_clock.tcl]
+port_clock::detach

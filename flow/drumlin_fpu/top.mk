@@ -34,7 +34,7 @@ TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl p
                        $(TOP_PNR_SETTINGS)
 TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl scan_swap.tcl store_registers.tcl row_fifos.tcl \
                          place_post.tcl scan_stitch.tcl place_def.tcl) flow/scan_twin.tcl
-TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl)
+TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl port_clock.tcl)
 TOP_GRT_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,grt_post.tcl)
 TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,route_post.tcl)
 TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,final_pre.tcl layer_rc.tcl port_drivers.tcl)
