@@ -13,12 +13,15 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Port buffers
 # -----------------------------------------------------------------------------
 
-# The flow adds no port buffers (DONT_BUFFER_PORTS), since most ports meet
-# a register's data or scan pins or a lane pin directly. The APB decode
-# inputs, st_ready and apb_pslverr meet logic, and the two resets meet the
-# asynchronous sets of their synchronizers. Sign-off wants a buffer at every
-# port that switches, so these get one at their pin. The repair steps remove
-# buffers that do not pay for themselves, so these are marked dont_touch.
+# The flow adds no port buffers (DONT_BUFFER_PORTS), because its own would
+# also stand on the clock ports. Sign-off wants a buffer at every port that
+# switches, and counts a register's data or scan pin as logic, so every
+# input that reaches a cell other than a buffer, an inverter or a lane gets
+# one at its pin, clocks aside, and so does every output driven by logic or
+# straight from a register. The load return ports used to reach their
+# registers through hold buffers, which served; with the load return
+# registers clocked early some have none. The repair steps remove buffers
+# that do not pay for themselves, so these are marked dont_touch.
 proc port_buffers {cell} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -39,7 +42,8 @@ proc port_buffers {cell} {
       if {[$master isBlock] || [regexp {^(BUF|INV|TIE)} [$master getName]]} {
         continue
       }
-      if {![$master isSequential] || [[$iterm getMTerm] getName] ni {D SI SE CLK}} {
+      set pin [[$iterm getMTerm] getName]
+      if {$input ? $pin ne "CLK" : (![$master isSequential] || $pin ni {D SI SE CLK})} {
         set logic 1
       }
     }
@@ -56,7 +60,7 @@ proc port_buffers {cell} {
     set_dont_touch $buffer
     lappend buffered [$bterm getName]
   }
-  utl::info FLW 7701 "Buffered [llength $buffered] ports that meet logic: [lsort -dictionary $buffered]"
+  utl::info FLW 7701 "Buffered [llength $buffered] ports at their pins."
 }
 
 port_buffers BUFx2_ASAP7_75t_R

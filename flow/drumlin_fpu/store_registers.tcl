@@ -197,7 +197,7 @@ proc store_registers::place {targets kind} {
     }
   }
 
-  utl::info FLW 7303 "Fixed $count $kind registers in the east channel,\
+  utl::info FLW 7303 "Fixed $count $kind in the east channel,\
     at most [geometry::microns $worst] um from their targets."
 }
 
@@ -220,6 +220,29 @@ proc store_registers::spare_targets {heads} {
   return $targets
 }
 
+# The port buffer of st_ready, targeted halfway between its pin and the
+# pin's revised place like the output registers. At the pin, the revised
+# pin was about 100 um from the buffer, and the path to the output buffer's
+# enables read 47 ps short at global route with the revised budgets.
+proc store_registers::ready_target {port} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set bterm [$block findBTerm $port]
+  set buffers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    utl::error FLW 7304 "$port reaches [llength $buffers] port buffers, not one."
+  }
+  set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [list [expr {$pin_y - ([$die yMax] - [$die yMin]) / 4}] [lindex $buffers 0]]
+}
+
 set heads [store_registers::targets]
-store_registers::place $heads "store output"
-store_registers::place [store_registers::spare_targets $heads] "spare data"
+store_registers::place $heads "store output registers"
+store_registers::place [store_registers::spare_targets $heads] "spare data registers"
+store_registers::place [store_registers::ready_target st_ready] "st_ready port buffer"
