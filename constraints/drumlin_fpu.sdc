@@ -50,6 +50,11 @@ set_load 5 [all_outputs]
 # the layout's repairs size the drivers of the long store port wires
 set_max_transition 320 [all_outputs]
 
+# The scan enable reaches every scan flip-flop and is held by case analysis
+# in func mode. A fanout bound makes the repairs build its buffer tree: left
+# to the slew estimate, one inverter drove 443 enables with 1 ns of slew.
+set_max_fanout 64 [current_design]
+
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
