@@ -274,10 +274,14 @@ include scripts/own.mk
 # ---------------------------------------------------------------------------
 
 # Rebuilds both levels to GDS, then runs the sign-off command on the lane
-# and the top, one after the other, and the own checks.
+# and the top, one after the other, and the own checks. After a change that
+# moves the recorded figures, SIGNOFF_OPTIONS=--record renews
+# runs/signoff.csv, which is then committed.
+SIGNOFF_OPTIONS ?=
+
 signoff: final-lane views-lane final-top
-	signoff run signoff/fpu_lane.toml -j $(THREADS)
-	signoff run signoff/drumlin_fpu.toml -j $(THREADS)
+	signoff run signoff/fpu_lane.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run signoff/drumlin_fpu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory own-checks
 
 # ---------------------------------------------------------------------------
