@@ -406,6 +406,36 @@ stays in reset and the request synchronizer settles to a known value two
 cycles into the shift. ``clk`` and ``apb_pclk`` are asynchronous in both
 modes.
 
+Each scan output is driven by the QN output of the last flip-flop on its
+chain, through a buffer. The chains are stitched by location after placement,
+so the last flip-flop is chosen at layout by its position and not by its
+function. Each lane chain takes half of the lane's scan flip-flops, chain 0
+the western half and chain 1 the eastern half. It runs north through the
+west part of its half and back south through the east part, in bands of 20
+rows. The table gives the last flip-flop of each chain and what the scan
+output shows after a reset in ``func`` mode (``scan_en`` = 0). Lane
+positions are those of the lane master.
+
+======= ================== ============================================ ==================
+Level   Scan output        Last flip-flop on the chain                  After reset
+======= ================== ============================================ ==================
+Lane    ``scan_out[0]``    one in the southmost band of the east part   unknown
+                           of the western half
+Lane    ``scan_out[1]``    the same in the eastern half                 unknown
+Top     ``scan_out[2c]``   the core-domain top flip-flop of column c's  unknown
+                           slab in the south half nearest to the pin
+Top     ``scan_out[2c+1]`` the same in the north half                   unknown
+======= ================== ============================================ ==================
+
+No scan output has a defined value after a functional reset, because the
+stitch does not look for a reset register to end a chain, and most
+flip-flops at both levels hold data and have no reset. A chain that happens
+to end on a reset register, or on one loaded from known values in every
+cycle, shows a known value, but the layout does not guarantee it. A scan
+output is known only once a known value from its ``scan_in`` has been
+shifted to the end of the chain. In the RTL both levels drive their scan
+outputs low, since the chains exist only in the stitched netlist.
+
 12 Lane partition
 =================
 
@@ -493,6 +523,9 @@ The top-level ports are listed in the interface specification, section 1.
 14 Floorplan
 ============
 
+14.1 Arrangement
+----------------
+
 The die is about twice as wide as it is tall. The lanes stand in two rows of
 ``LANES``, the primary lanes in the north row and the secondary lanes in the
 south row, so each partner pair faces across the centre channel. The north
@@ -548,10 +581,59 @@ west and east edges near the inner edge, with their pins facing inward to the
 operand registers. The multiply-add pipeline runs toward the outer edge and
 folds back, so the result register lies near the register file.
 
-The lane outline is sized for 50% utilization after routing. Scan, taps,
-macro hold buffers and repair add 10 to 20% to the synthesized area, so the
-first synthesis lands near 42%. Lanes route on M1 to M6. The top routes on
-M1 to M7 and crosses the lanes only on M7, which runs north to south.
+Lanes route on M1 to M6. The top routes on M1 to M7 and crosses the lanes
+only on M7, which runs north to south.
+
+14.2 Size
+---------
+
+The requirement estimated the number of cells of a lane and of the top.
+The first synthesis at full size (run 01, "Run 01: trial synthesis and
+LANES") came out smaller in the lane and larger at the top, and its figures
+replace the estimate as the planned size. The design is neither padded nor
+cut to meet the estimate. The table gives both, with four lanes in each
+pipe.
+
+========================= ================== ========================
+Cells                     Estimate           Planned size (run 01)
+========================= ================== ========================
+Lane                      27,000             14,495
+Top, own logic            12,000             18,955
+Design, eight lanes       about 228,000      about 135,000
+========================= ================== ========================
+
+14.3 Lane utilization and outline
+---------------------------------
+
+Lane utilization is the standard-cell area, taps included and fill and decap
+cells left out, divided by the core area that the macros do not cover. It
+must be at most 50% in the routed lane. Utilization is reported as this
+figure, with the area of cells and macros together over the whole core
+beside it.
+
+The outline is computed from the synthesized netlist at the start of the
+floorplan. The cell area is divided by 40%, the area of the four macros
+(4 x 234.1 um2) is added, and the core is made a square of that area,
+79.31 um a side. Its width is then rounded up to whole 0.054 um sites and
+its height to an even number of 0.27 um rows, so that the north and south
+rails carry the same net and the outline stays alike when the north row is
+mirrored. A margin of 2.16 um on every side gives the die. The 40% leaves
+room for scan, taps, the clock tree, hold buffers and repair, which added
+20% to the cell area between synthesis and the routed lane (run 16). The
+table gives the figures of both.
+
+================================== ===================== =====================
+Figure                             Synthesis             Routed (run 16)
+================================== ===================== =====================
+Standard-cell area, taps included  2,141.3 um2           2,566.5 um2
+Taps among the cells               none                  26.9 um2
+Macro area                         936.3 um2             936.3 um2
+Core                               79.326 x 79.380 um    79.326 x 79.380 um
+Core area free of macros           5,360.6 um2           5,360.6 um2
+Die                                83.646 x 83.700 um    83.646 x 83.700 um
+Utilization                        39.9%                 47.9%
+Cells and macros over whole core   48.9%                 55.6%
+================================== ===================== =====================
 
 15 Clocks
 =========
@@ -562,6 +644,16 @@ registers to the lanes' own insertion delay. Skew is held to 100 ps across
 the hierarchy. ``apb_pclk`` enters on the north edge and clocks only the APB
 unit. Every register outside the reset synchronizers has a synchronous reset
 or none, because the ASAP7 scan flip-flop has no asynchronous reset.
+
+The load return port registers and the lane data registers behind the swap
+are clocked by a branch of their own, 20 to 40 ps ahead of the mean arrival
+at the slow corner. A hold check at an input port counts the launch from the
+mean arrival and the capture at the port register, each with its own 5%
+derate over the whole tree, so on the common tree each load return bit
+needed about seven hold buffers. Both stages move together because only the
+swap multiplexer lies between them, and the wires from the lane data
+registers to the lanes have the hold margin to spare. Sign-off holds every
+port register within 5% of the period (55 ps) of the mean arrival.
 
 16 Power
 ========
@@ -616,11 +708,13 @@ other ports                       50%             522 ps
 
 The inside figures are after the 33 ps of uncertainty and before derate.
 
-Every port connects straight to a register beside its pin, except
-``st_ready``, which must act in the cycle it arrives. It drives the output
+Every port connects to a register beside its pin through a port buffer,
+except ``st_ready``, which must act in the cycle it arrives. It drives the output
 buffer's advance and the load enables of the roughly 580 store output
 registers through a buffer tree inside its budget, and only a registered
-copy returns store entries to the issue unit. The scan ports of the
+copy returns store entries to the issue unit. Its port buffer stands in
+the east channel halfway between its pin and the pin's place after the
+chip-top revision, as the store output registers do. The scan ports of the
 primary-row chains are the other exception: their first and last top
 flip-flops lie in the north half of the die, up to about 110 um from their
 pins on the south edge, which the 50% budget covers. ``scan_en`` reaches
