@@ -87,3 +87,9 @@ check-tools:
 	@echo "tools present: $(TOOL_COMMANDS)"
 
 .PHONY: check-tools
+
+# Two netlists of one top compared register by register, with no input
+# held, run as $(call EQUIV_NETLISTS,GOLDEN,CANDIDATE,TOP,LIBS,REPORT) from
+# the resolved folder that holds both inputs one level below
+EQUIV_NETLISTS = eqcheck $(1) $(2) --top $(3) $(addprefix --lib ,$(4)) --paired \
+                 --clock clk --clock apb_pclk --report $(5) --threads $(THREADS) --wall 1800
