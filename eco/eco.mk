@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# eco.mk
+# Chip-top revision built on the routed base
+# ---------------------------------------------------------------------------
+
+# Included by the Makefile after top.mk. The base's sources stay as they are
+# and make builds the base first; the revision starts from its routed
+# database and reads the lane's views and GDS unchanged.
+
+.PHONY: eco-top final-eco image-eco
+
+ECO_DIR     := eco
+ECO_WORK    := $(CURDIR)/$(BUILD)/drumlin_fpu_eco
+ECO_RESULTS := $(ECO_WORK)/results/asap7/drumlin_fpu/base
+
+ECO_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
+           WORK_HOME=$(ECO_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+           LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) LANE_GDS=$(LANE_WORK)/final.gds
+
+# Moved pins, repair, incremental route and fill on the base's database
+$(ECO_WORK)/eco.sha256: $(TOP_WORK)/finish.sha256 FORCE
+	$(call hash_inputs,$< $(ECO_DIR)/eco.tcl $(ECO_DIR)/drumlin_fpu_eco.sdc constraints/drumlin_fpu.sdc,)
+
+$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_WORK)/eco.sha256 $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/drumlin_fpu/base
+	ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) \
+	ECO_SDC=$(CURDIR)/$(ECO_DIR)/drumlin_fpu_eco.sdc ECO_REPORT=$(ECO_WORK)/instances.txt \
+	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+# Final report, extraction, DEF and netlist, then the GDS with the lanes
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v \
+$(ECO_RESULTS)/6_final.spef &: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(LANE_WORK)/final.gds
+	$(ECO_FLOW) do-gds
+
+# Sign-off reads these
+$(ECO_WORK)/final.%: $(ECO_RESULTS)/6_final.%
+	cp $< $@
+
+$(ECO_WORK)/synth.v: $(TOP_SYNTH)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_WORK)/drumlin_fpu_eco_route.png: $(ECO_WORK)/final.def scripts/layout_image.tcl
+	LAYOUT_LEFS="$(LEFS) $(abspath $(LANE_ABSTRACT_DIR))/fpu_lane.lef" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(ECO_WORK)/layout_image_route.log 2>&1
+
+eco-top:   $(ECO_RESULTS)/6_1_fill.odb
+final-eco: $(addprefix $(ECO_WORK)/,final.def final.gds synth.v drumlin_fpu_eco_route.png)
+image-eco: $(ECO_WORK)/drumlin_fpu_eco_route.png
+
+# ---------------------------------------------------------------------------
+# Equivalence with the base
+# ---------------------------------------------------------------------------
+
+# The revision's netlist against the base's final netlist, registers paired
+# and no input held, so that the scan paths are compared too. The lanes are
+# compared at their pins.
+EQUIV_ECO_DIR := $(BUILD)/equiv_eco
+
+equiv-eco: $(TOP_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
+	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	cp $(TOP_RESULTS)/6_final.v $(EQUIV_ECO_DIR)/in/base.v
+	cp $(ECO_RESULTS)/6_final.v $(EQUIV_ECO_DIR)/in/revision.v
+	cd "$$(readlink -f $(EQUIV_ECO_DIR))" && \
+	    $(call EQUIV_NETLISTS,in/base.v,in/revision.v,drumlin_fpu,$(SS_LIBS) $(abspath $(LANE_VIEWS))/fpu_lane_slow.lib,report.json) \
+	    > equiv.out 2>&1; status=$$?; tail -n 6 equiv.out; exit $$status
+
+.PHONY: equiv-eco

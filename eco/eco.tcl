@@ -1,0 +1,258 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Moved store pins and revised budgets on the routed base
+# ---------------------------------------------------------------------------
+
+# Run in the router's own session from the checkout's root, with
+#   ECO_BASE_DB     routed base database (6_final.odb)
+#   ECO_OUT         folder of the results (6_1_fill.odb, 6_1_fill.sdc)
+#   ECO_REPORT      count of the instances added, moved and removed
+# and the flow's variables of the top (libraries, cells, layers).
+
+namespace eval eco {
+  variable prefix      st_
+  variable hold_margin 15
+}
+
+# ---------------------------------------------------------------------------
+# Libraries, base layout and constraints
+# ---------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Base state, for the count
+set base [dict create]
+foreach inst [$block getInsts] {
+  dict set base [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# ---------------------------------------------------------------------------
+# Clock network
+# ---------------------------------------------------------------------------
+
+# Every cell between a clock port and the registers, clock gates included,
+# is held, and so are the nets they drive.
+proc eco::clock_cells {block} {
+  set found [dict create]
+  set nets {}
+  foreach port {clk apb_pclk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $found $inst]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        continue
+      }
+      dict set found $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set clock_cells [eco::clock_cells $block]
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+utl::info FLW 8001 "[llength $clock_cells] clock cells held."
+
+# ---------------------------------------------------------------------------
+# Store pins
+# ---------------------------------------------------------------------------
+
+# Each store pin moves down by half the die height, rounded to whole tracks
+# of its layer, so the order and spacing stay and every pin stays on a
+# track. The wires of the nets on them go. Buffers and inverters that an
+# input's net reaches before its fixed port buffer stand at the old pin and
+# move with it.
+remove_fillers
+global_route -start_incremental
+
+set die   [$block getDieArea]
+set moved_nets {}
+set moved_cells {}
+suppress_message PPL 70
+foreach bterm [$block getBTerms] {
+  if {[string first $eco::prefix [$bterm getName]] != 0} {
+    continue
+  }
+  set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [$box getTechLayer]
+  set grid  [$block findTrackGrid $layer]
+  set ys    [$grid getGridY]
+  set pitch [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set shift [expr {int(round(([$die yMax] - [$die yMin]) / 2.0 / $pitch)) * $pitch}]
+  set y     [expr {([$box yMin] + [$box yMax]) / 2 - $shift}]
+  place_pin -pin_name [$bterm getName] -layer [$layer getName] -force_to_die_boundary \
+    -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $y]]
+  lappend moved_nets [$bterm getNet]
+
+  set net [$bterm getNet]
+  while {[$bterm getIoType] eq "INPUT" && $net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst getPlacementStatus] ne "PLACED"
+          || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y - $shift}]
+      lappend moved_cells [$inst getName]
+      set next [[$inst findITerm Y] getNet]
+      lappend moved_nets $next
+    }
+    set net $next
+  }
+}
+unsuppress_message PPL 70
+utl::info FLW 8002 "Store pins moved down by [ord::dbu_to_microns $shift] um with [llength $moved_nets] nets\
+  and [llength $moved_cells] cells ($moved_cells)."
+
+foreach net $moved_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved_cells} {
+    lappend held $inst
+  }
+}
+
+# Cells of failing paths alone: by default the repair sizes every cell for
+# slack and area together, which resized 880 cells where none failed.
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0 -sequence size,buffer -few_cells -verbose
+repair_timing -hold -hold_margin $eco::hold_margin -few_cells -verbose
+
+foreach inst $held {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route, fill and results
+# ---------------------------------------------------------------------------
+
+# Every signal net is routed again and the clock nets keep their wires. In
+# a first trial, with the moved pins still off their tracks, the store nets
+# routed around the base's wires kept about 3,000 violations after seven
+# passes of the detailed router.
+set clock_nets [dict create]
+foreach inst $clock_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set clock_nets [$iterm getNet] 1
+    }
+  }
+}
+foreach port {clk apb_pclk} {
+  dict set clock_nets [[$block findBTerm $port] getNet] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_OUT)/eco_congestion.rpt -verbose
+file mkdir $::env(REPORTS_DIR)
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$::all_args
+
+# The router left 839 violations in the band of the east channel that the
+# moved store wires cross. The base's own reroute of the nets left in
+# violation cleared them in one round.
+source [file join [file dirname [info script]] .. flow drumlin_fpu route_post.tcl]
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
+
+# ---------------------------------------------------------------------------
+# Instances added and moved
+# ---------------------------------------------------------------------------
+
+set added 0
+set moved 0
+set removed 0
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $base $name]} {
+    incr added
+  } elseif {[dict get $base $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+foreach name [dict keys $base] {
+  if {![dict exists $present $name] && ![string match FILLER* $name]} {
+    incr removed
+  }
+}
+set handle [open $::env(ECO_REPORT) w]
+puts $handle "added $added"
+puts $handle "moved $moved"
+puts $handle "removed $removed"
+puts $handle "added_moved_removed [expr {$added + $moved + $removed}]"
+close $handle
+utl::info FLW 8003 "Instances added $added, moved $moved, removed $removed."
