@@ -39,6 +39,11 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew
 # setup slack at global route.
 PNR_TOP_SETUP_MOVES = size,swap,vt_swap
 
+# Repair options of the chip-top revision: only the cells of failing paths
+# change. Without them the repair after the pin move resized 880 cells on
+# paths that met.
+PNR_ECO_REPAIR_OPTIONS = -few_cells
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
