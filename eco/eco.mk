@@ -19,12 +19,14 @@ ECO_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
 
 # Moved pins, repair, incremental route and fill on the base's database
 $(ECO_WORK)/eco.sha256: $(TOP_WORK)/finish.sha256 FORCE
-	$(call hash_inputs,$< $(ECO_DIR)/eco.tcl $(ECO_DIR)/drumlin_fpu_eco.sdc constraints/drumlin_fpu.sdc,)
+	$(call hash_inputs,$< $(ECO_DIR)/eco.tcl $(ECO_DIR)/drumlin_fpu_eco.sdc constraints/drumlin_fpu.sdc \
+	    $(TOP_FLOW_DIR)/route_post.tcl,$(PNR_ECO_REPAIR_OPTIONS))
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_WORK)/eco.sha256 $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/drumlin_fpu/base
 	ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) \
 	ECO_SDC=$(CURDIR)/$(ECO_DIR)/drumlin_fpu_eco.sdc ECO_REPORT=$(ECO_WORK)/instances.txt \
+	ECO_REPAIR_OPTIONS='$(PNR_ECO_REPAIR_OPTIONS)' \
 	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # Final report, extraction, DEF and netlist, then the GDS with the lanes

@@ -7,6 +7,7 @@
 #   ECO_BASE_DB     routed base database (6_final.odb)
 #   ECO_OUT         folder of the results (6_1_fill.odb, 6_1_fill.sdc)
 #   ECO_REPORT      count of the instances added, moved and removed
+#   ECO_REPAIR_OPTIONS  options that keep the repairs to failing paths
 # and the flow's variables of the top (libraries, cells, layers).
 
 namespace eval eco {
@@ -163,11 +164,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cells of failing paths alone: by default the repair sizes every cell for
-# slack and area together, which resized 880 cells where none failed.
+# Cells of failing paths alone (ECO_REPAIR_OPTIONS): by default the repair
+# sized every cell for slack and area together, and resized 880 cells where
+# none failed.
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0 -sequence size,buffer -few_cells -verbose
-repair_timing -hold -hold_margin $eco::hold_margin -few_cells -verbose
+repair_timing -setup -setup_margin 0 -sequence size,buffer {*}$::env(ECO_REPAIR_OPTIONS) -verbose
+repair_timing -hold -hold_margin $eco::hold_margin {*}$::env(ECO_REPAIR_OPTIONS) -verbose
 
 foreach inst $held {
   $inst setPlacementStatus LOCKED
