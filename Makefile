@@ -240,6 +240,7 @@ image-lane: $(LANE_WORK)/fpu_lane_place.png $(LANE_WORK)/fpu_lane_route.png
 early-lane: $(LANE_RESULTS)/3_place.def
 	signoff run signoff/fpu_lane.toml --early $<
 include flow/drumlin_fpu/top.mk
+include eco/eco.mk
 include scripts/ci.mk
 
 # ---------------------------------------------------------------------------
@@ -273,15 +274,17 @@ include scripts/own.mk
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 
-# Rebuilds both levels to GDS, then runs the sign-off command on the lane
-# and the top, one after the other, and the own checks. After a change that
+# Rebuilds both levels and the chip-top revision to GDS, then runs the
+# sign-off command on the lane, the top and the revision, one after the
+# other, and the own checks. After a change that
 # moves the recorded figures, SIGNOFF_OPTIONS=--record renews
 # runs/signoff.csv, which is then committed.
 SIGNOFF_OPTIONS ?=
 
-signoff: final-lane views-lane final-top
+signoff: final-lane views-lane final-top final-eco
 	signoff run signoff/fpu_lane.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	signoff run signoff/drumlin_fpu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run signoff/drumlin_fpu_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory own-checks
 
 # ---------------------------------------------------------------------------

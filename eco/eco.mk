@@ -63,12 +63,16 @@ image-eco: $(ECO_WORK)/drumlin_fpu_eco_route.png
 # compared at their pins.
 EQUIV_ECO_DIR := $(BUILD)/equiv_eco
 
-equiv-eco: $(TOP_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
+define eco_equiv
 	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
 	cp $(TOP_RESULTS)/6_final.v $(EQUIV_ECO_DIR)/in/base.v
 	cp $(ECO_RESULTS)/6_final.v $(EQUIV_ECO_DIR)/in/revision.v
 	cd "$$(readlink -f $(EQUIV_ECO_DIR))" && \
 	    $(call EQUIV_NETLISTS,in/base.v,in/revision.v,drumlin_fpu,$(SS_LIBS) $(abspath $(LANE_VIEWS))/fpu_lane_slow.lib,report.json) \
 	    > equiv.out 2>&1; status=$$?; tail -n 6 equiv.out; exit $$status
+endef
+
+equiv-eco: $(TOP_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
+	$(eco_equiv)
 
 .PHONY: equiv-eco

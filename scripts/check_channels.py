@@ -30,6 +30,9 @@ PIN_EDGES = [
 # DEF orientation of each row: the north row is mirrored about the x axis
 ROW_ORIENT = {"north": "FS", "south": "N"}
 
+# Name and DEF of the own checks' result line
+RESULT = {"name": None, "def": None, "store_half": "north"}
+
 
 # -----------------------------------------------------------------------------
 # Reading
@@ -103,7 +106,13 @@ def main():
     parser = argparse.ArgumentParser(description="Check the top's channels, lanes and pins in a placed DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, help="LEF that holds the lane abstract")
+    parser.add_argument("--name", help="check name of a result line for the own checks")
+    parser.add_argument("--store-half", choices=["north", "south"], default="north",
+                        help="half of the east edge that holds the store pins (south after the revision)")
     args = parser.parse_args()
+    RESULT["store_half"] = args.store_half
+    RESULT["name"] = args.name
+    RESULT["def"] = args.def_file
 
     lane_width, lane_height = lef_size(args.lef, LANE_MASTER)
     die, components, pins = read_def(args.def_file)
@@ -215,8 +224,8 @@ def main():
             failures.append(f"pin {name} belongs to no planned interface")
         elif edge != planned:
             failures.append(f"pin {name} is on the {edge} edge, planned {planned}")
-        elif name.startswith("st_") and y < middle_y:
-            failures.append(f"store pin {name} is in the south half of the east edge")
+        elif name.startswith("st_") and (y < middle_y) != (RESULT["store_half"] == "south"):
+            failures.append(f"store pin {name} is not in the {RESULT['store_half']} half of the east edge")
         elif name.startswith("cmp_") and y > rows["south"]:
             failures.append(f"completion pin {name} is above the south channel")
         if name.startswith("st_data["):
@@ -238,6 +247,9 @@ def report(failures):
     for failure in failures:
         print(f"FAIL: {failure}")
     print("channels, lanes and pins: " + ("FAIL" if failures else "PASS"))
+    if RESULT["name"]:
+        print(f"check {RESULT['name']} {'FAIL' if failures else 'PASS'} channels, lanes and pin edges"
+              f" of {RESULT['def']}" + (f": {failures[0]}" if failures else ""))
     sys.exit(1 if failures else 0)
 
 

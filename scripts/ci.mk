@@ -10,7 +10,7 @@ CI_DIR := $(BUILD)/ci
 # Steps in the order of the summary
 CI_STEPS := signoff placed equiv early floorplan
 
-.PHONY: ci ci-signoff ci-signoff-lane ci-signoff-top ci-placed ci-equiv \
+.PHONY: ci ci-signoff ci-signoff-lane ci-signoff-top ci-signoff-eco ci-placed ci-equiv \
         ci-early ci-early-lane ci-early-top ci-floorplan \
         check-placed-lane equiv-lane
 
@@ -79,7 +79,7 @@ ci_signoff = signoff run $(1) $(2) --out $(BUILD)/signoff/$(3) > $(CI_DIR)/$(3).
              status=$$?; cat $(CI_DIR)/$(3).out; \
              test $$status -eq 0 && tail -n 1 $(CI_DIR)/$(3).out | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 
-ci-signoff: ci-signoff-lane ci-signoff-top
+ci-signoff: ci-signoff-lane ci-signoff-top ci-signoff-eco
 
 ci-signoff-lane:
 	@mkdir -p $(CI_DIR)
@@ -88,6 +88,11 @@ ci-signoff-lane:
 ci-signoff-top:
 	@mkdir -p $(CI_DIR)
 	$(call ci_signoff,signoff/drumlin_fpu.toml,--only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_top)
+
+# The revision's configuration: its lock and design checks
+ci-signoff-eco:
+	@mkdir -p $(CI_DIR)
+	$(call ci_signoff,signoff/drumlin_fpu_eco.toml,--only lock,design -j $(CI_SIGNOFF_JOBS),ci_eco)
 
 # Constraints and taps ahead of routing, on the placed lane and on the
 # synthesized top

@@ -8,7 +8,8 @@
 # a missing input fails its check.
 
 OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xstate-top \
-              flat-slow flat-fast
+              flat-slow flat-fast channels eco-pins eco-lanes eco-channels eco-flat-slow \
+              eco-flat-fast eco-equiv
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -153,25 +154,63 @@ own-xstate-top: $(OWN_MODELS)
 # names match. Setup is timed at the slow corner and hold at the fast one.
 FLAT_LANE_OUT     := $(BUILD)/signoff/fpu_lane
 FLAT_TOP_OUT      := $(BUILD)/signoff/drumlin_fpu
-FLAT_NETLISTS     ?= $(FLAT_LANE_OUT)/layout/final.v $(FLAT_TOP_OUT)/layout/final.v
-FLAT_TOP_SPEF_SS  ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
-FLAT_TOP_SPEF_FF  ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
 FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
 FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
 FLAT_SKEW_LIMIT   := 100
 
-# $(call own_flat,CHECK,CORNER,LIBS,TOP_SPEF,LANE_SPEF)
+# $(call own_flat,CHECK,CORNER,LIBS,TOP_OUT,LANE_SPEF,SDC,SPEF_CORNER)
 define own_flat
-	$(call own_require,$(FLAT_NETLISTS) $(4) $(5),$(1))
-	FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
-	FLAT_TOP=drumlin_fpu FLAT_SPEF=$(4) FLAT_BLOCK=fpu_lane FLAT_BLOCK_SPEF=$(5) \
-	FLAT_SDC=constraints/drumlin_fpu.sdc FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
-	FLAT_SOURCE="$(FLAT_NETLISTS) with $(4) and $(5)" \
+	$(call own_require,$(FLAT_LANE_OUT)/layout/final.v $(4)/layout/final.v $(4)/parasitics/$(7).spef $(5),$(1))
+	FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" \
+	FLAT_NETLISTS="$(FLAT_LANE_OUT)/layout/final.v $(4)/layout/final.v" \
+	FLAT_TOP=drumlin_fpu FLAT_SPEF=$(4)/parasitics/$(7).spef FLAT_BLOCK=fpu_lane FLAT_BLOCK_SPEF=$(5) \
+	FLAT_SDC=$(6) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	FLAT_SOURCE="$(4)/layout/final.v with $(4)/parasitics/$(7).spef and $(5), $(6)" \
 	    $(OWN_TIMER) scripts/flat_timing.tcl
 endef
 
 own-flat-slow:
-	$(call own_flat,flat-slow,slow,$(SS_LIBS),$(FLAT_TOP_SPEF_SS),$(FLAT_LANE_SPEF_SS))
+	$(call own_flat,flat-slow,slow,$(SS_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_SS),constraints/drumlin_fpu.sdc,SS)
 
 own-flat-fast:
-	$(call own_flat,flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_TOP_SPEF_FF),$(FLAT_LANE_SPEF_FF))
+	$(call own_flat,flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_FF),constraints/drumlin_fpu.sdc,FF)
+
+# ---------------------------------------------------------------------------
+# Chip-top revision
+# ---------------------------------------------------------------------------
+
+# Timing across both levels at the revised budgets, the store pins and the
+# lanes against the base, the channels, and the equivalence with the base
+FLAT_ECO_OUT := $(BUILD)/signoff/drumlin_fpu_eco
+ECO_DEF      := $(BUILD)/drumlin_fpu_eco/final.def
+BASE_DEF     := $(BUILD)/drumlin_fpu/final.def
+
+own-eco-flat-slow:
+	$(call own_flat,eco-flat-slow,slow,$(SS_LIBS),$(FLAT_ECO_OUT),$(FLAT_LANE_SPEF_SS),eco/drumlin_fpu_eco.sdc,SS)
+
+own-eco-flat-fast:
+	$(call own_flat,eco-flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_ECO_OUT),$(FLAT_LANE_SPEF_FF),eco/drumlin_fpu_eco.sdc,FF)
+
+own-eco-pins:
+	$(call own_require,$(BASE_DEF) $(ECO_DEF),eco-pins)
+	python3 scripts/check_eco.py pins --base $(BASE_DEF) --revision $(ECO_DEF) --name eco-pins
+
+own-eco-lanes:
+	$(call own_require,$(BASE_DEF) $(ECO_DEF),eco-lanes)
+	python3 scripts/check_eco.py lanes --base $(BASE_DEF) --revision $(ECO_DEF) --name eco-lanes
+
+own-channels:
+	$(call own_require,$(BASE_DEF) $(LANE_VIEWS)/fpu_lane.lef,channels)
+	python3 scripts/check_channels.py --def $(BASE_DEF) --lef $(abspath $(LANE_VIEWS))/fpu_lane.lef --name channels
+
+own-eco-channels:
+	$(call own_require,$(ECO_DEF) $(LANE_VIEWS)/fpu_lane.lef,eco-channels)
+	python3 scripts/check_channels.py --def $(ECO_DEF) --lef $(abspath $(LANE_VIEWS))/fpu_lane.lef --store-half south \
+	    --name eco-channels
+
+own-eco-equiv:
+	$(call own_require,$(TOP_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v,eco-equiv)
+	$(eco_equiv)
+	@grep -q '^EQUIVALENT' $(EQUIV_ECO_DIR)/equiv.out \
+	    && echo "check eco-equiv PASS revision netlist equal to the base's, registers paired, no input held" \
+	    || { echo "check eco-equiv FAIL no verdict in $(EQUIV_ECO_DIR)/equiv.out"; exit 1; }
