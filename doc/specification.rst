@@ -728,3 +728,83 @@ lane from its operand register and bypass multiplexer, passes the crossbar
 and enters the partner's Booth recoding in one cycle of about 600 ps in RVT.
 The load and store doublewords have a full cycle each for up to about 540 um
 of wire, repeated every 80 to 100 um.
+
+18 Chip-top revision
+====================
+
+The chip top's revised floorplan puts the store queue farther from the unit.
+The revision is made as an ECO on the routed base layout and is handed over as
+a second revision of the block, with the function, the lanes and the clock
+tree of the base. Only the port budgets and the place of the store pins
+change.
+
+18.1 Budgets
+------------
+
+The revised budgets are given in the following table with the time left
+inside the block after the 33 ps of setup uncertainty and before derate. The
+last column is the slack of the slowest path of each group at the revised
+budget, timed on the routed base at SS with extracted parasitics before any
+change (run 17).
+
+=============================== ======= ======= ============= ===============
+Path                            Base    Revised Left inside   Slack on base
+=============================== ======= ======= ============= ===============
+``st_`` outputs, ``cmp_``       42%     52%     500 ps        +168 ps
+``ld_`` inputs                  40%     48%     545 ps        +81 ps
+``st_ready`` input              42%     42%     611 ps        +105 ps
+=============================== ======= ======= ============= ===============
+
+The slowest store data output is ``st_data[285]`` (+210 ps at 52%), the
+completion output ``cmp_thread`` is slower still, and the slowest load return
+path ends at a load return register about 100 um from its pin. All meet the
+revised budgets without change, so the repair of the revision only has to
+recover what the moved pins cost.
+
+18.2 Pins
+---------
+
+``st_valid``, ``st_thread``, ``st_data``, ``st_byte_en`` and ``st_ready``
+(579 pins) move down the east edge by 1,586 M6 tracks of 64 nm
+(101.504 um, half the die height rounded to whole tracks), in the same
+order, on the same layer (M6) and at the same spacing. Their centres then
+run from 100.432 um down to 11.984 um above the south edge, in place of
+201.936 um down to 113.488 um. The ``cmp_`` pins stay below 10 um. Each
+store output register, and the port buffer of ``st_ready``, stands halfway
+between the pin's two places, so its wire keeps its length and turns from
+north to south. The repairs of the base put two inverters on ``st_ready``
+between its pin and its port buffer, beside the pin. They move down with
+the pin, because left in place they would add 100 um of wire to the
+``st_ready`` path and leave it about 5 ps of slack.
+
+18.3 Start, frozen parts and changes
+------------------------------------
+
+The revision starts from the routed base database that make builds from the
+base's sources. The lanes' views and GDS are read unchanged and nothing of
+the lane is built again. No clock cell is added, moved or resized, which
+holds the register tree, the lane trunk, the load return branch and their
+delay cells (477 cells), and the clock nets keep their wires. The outline,
+the pin order along each edge and the logic stay as they are. Cells of
+failing paths may be sized and buffers added on the top's data paths. New,
+resized and moved cells are legalized with every other cell of the base
+held in place. Every signal net is then routed again, and the nets that
+detailed routing leaves in violation are routed once more, as in the base.
+In a first trial, with the pins still off their tracks, the store nets
+routed alone around the base's wires kept about 3,000 violations.
+
+At most 1,500 top-level instances are added, moved or removed, counted by
+name against the base database. A moved instance has a new location or
+orientation. Fill and decap cells are left out of the count, because they
+are taken out before the changes and placed again after them.
+
+18.4 Equivalence
+----------------
+
+The revision's netlist must be equal to the base's final netlist. The
+project's equivalence step proves it with the registers paired one to one
+and no input held, so the scan paths are compared as well: with
+``scan_en`` held at 0, two swapped scan inputs would pass. The sign-off
+command compares the revision with the base's final netlist in functional
+mode, and its frozen check compares the two layouts' clock tree, logic
+(only sizes, buffers and inverter pairs may differ), pin order and outline.

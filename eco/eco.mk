@@ -38,12 +38,8 @@ $(ECO_RESULTS)/6_final.spef &: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(LANE_WORK)/final.gds
 	$(ECO_FLOW) do-gds
 
-# Sign-off reads these
+# Sign-off reads these, and the base's final netlist as its reference
 $(ECO_WORK)/final.%: $(ECO_RESULTS)/6_final.%
-	cp $< $@
-
-$(ECO_WORK)/synth.v: $(TOP_SYNTH)
-	@mkdir -p $(@D)
 	cp $< $@
 
 $(ECO_WORK)/drumlin_fpu_eco_route.png: $(ECO_WORK)/final.def scripts/layout_image.tcl
@@ -51,7 +47,7 @@ $(ECO_WORK)/drumlin_fpu_eco_route.png: $(ECO_WORK)/final.def scripts/layout_imag
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(ECO_WORK)/layout_image_route.log 2>&1
 
 eco-top:   $(ECO_RESULTS)/6_1_fill.odb
-final-eco: $(addprefix $(ECO_WORK)/,final.def final.gds synth.v drumlin_fpu_eco_route.png)
+final-eco: $(addprefix $(ECO_WORK)/,final.def final.gds final.v drumlin_fpu_eco_route.png) $(TOP_WORK)/final.v
 image-eco: $(ECO_WORK)/drumlin_fpu_eco_route.png
 
 # ---------------------------------------------------------------------------
