@@ -291,16 +291,47 @@ signoff: final-lane views-lane final-top final-eco
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# GDS, abstract, timing views, netlists, parasitics and constraints of both
-# levels, collected for chip integration
-HANDOFF := $(BUILD)/handoff
+# For each revision of the top: GDS with the lanes, abstract, timing views at
+# each corner, netlist, parasitics and the constraints of each mode; for the
+# lane: GDS, abstract, timing views, netlist, parasitics and constraints.
+# The kit has one set of RC rules, so one parasitics file serves every corner.
+HANDOFF      := $(BUILD)/handoff
+VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_LIBS_slow    = $(SS_LIBS) $(LANE_VIEWS)/fpu_lane_slow.lib
+VIEW_LIBS_typical = $(LANE_TT_LIBS) $(LANE_VIEWS)/fpu_lane_typical.lib
+VIEW_LIBS_fast    = $(LANE_FF_LIBS) $(LANE_VIEWS)/fpu_lane_fast.lib
 
-handoff: final-lane views-lane final-top
-	@mkdir -p $(HANDOFF)/fpu_lane $(HANDOFF)/drumlin_fpu
-	cp $(LANE_WORK)/final.gds $(LANE_WORK)/final.v $(LANE_RESULTS)/6_final.spef $(HANDOFF)/fpu_lane/
+# $(call top_view,RESULTS,SDC,OUT,NAME,CORNER,MODE,SETTINGS)
+define top_view
+	VIEW_NAME=$(4) VIEW_CORNER=$(5) VIEW_MODE=$(6) VIEW_DIR=$(abspath $(3)) \
+	VIEW_LIBS="$(VIEW_LIBS_$(if $(filter none,$(5)),slow,$(5)))" VIEW_DB=$(1)/6_final.odb \
+	VIEW_SPEF=$(1)/6_final.spef VIEW_SDC=$(CURDIR)/$(2) $(7) \
+	    $(PNR_RUN) $(TOP_FLOW_DIR)/views.tcl > $(3)/views_$(5)_$(6).log 2>&1 \
+	    || { tail -n 20 $(3)/views_$(5)_$(6).log; exit 1; }
+endef
+
+# $(call top_handoff,RESULTS,WORK,SDC,OUT)
+define top_handoff
+	@mkdir -p $(4)
+	cp $(2)/final.gds $(4)/drumlin_fpu.gds
+	cp $(1)/6_final.v $(4)/drumlin_fpu.v
+	cp $(1)/6_final.spef $(4)/drumlin_fpu.spef
+	$(foreach corner,$(VIEW_CORNERS),$(call top_view,$(1),$(3),$(4),drumlin_fpu,$(corner),func,$(if $(filter slow,$(corner)),VIEW_LEF=$(abspath $(4))/drumlin_fpu.lef))
+	)
+	$(foreach mode,$(VIEW_MODES),$(call top_view,$(1),$(3),$(4),drumlin_fpu,none,$(mode),VIEW_SDC_OUT=$(abspath $(4))/drumlin_fpu_$(mode).sdc)
+	)
+endef
+
+handoff: final-lane views-lane final-top final-eco
+	@mkdir -p $(HANDOFF)/fpu_lane
+	cp $(LANE_WORK)/final.gds $(HANDOFF)/fpu_lane/fpu_lane.gds
+	cp $(LANE_WORK)/final.v $(HANDOFF)/fpu_lane/fpu_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/fpu_lane/fpu_lane.spef
 	cp $(LANE_VIEWS)/fpu_lane.lef $(LANE_VIEWS)/fpu_lane_*.lib $(HANDOFF)/fpu_lane/
 	cp constraints/fpu_lane.sdc $(HANDOFF)/fpu_lane/
-	cp $(TOP_WORK)/final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/drumlin_fpu/
-	cp constraints/drumlin_fpu.sdc $(HANDOFF)/drumlin_fpu/
+	$(call top_handoff,$(TOP_RESULTS),$(TOP_WORK),constraints/drumlin_fpu.sdc,$(HANDOFF)/base)
+	$(call top_handoff,$(ECO_RESULTS),$(ECO_WORK),eco/drumlin_fpu_eco.sdc,$(HANDOFF)/eco)
+	find $(HANDOFF) -type f | sort > $(HANDOFF)/contents.txt
 
 .PHONY: signoff handoff doc-images cases
