@@ -134,3 +134,56 @@ alignment of a strap pair to every lane's middle in both rows, the M8 and
 M9 pitch of 5.2 um for each rail, the split of the 3% drop, and that no
 chain can start, end or pass through a synchronizer or reset flip-flop.
 
+
+4 Review of the chip-top revision
+=================================
+
+The plan of the chip-top revision (specification, section 18) was reviewed
+once in the same way, by working its cases on the routed base with
+extracted parasitics: the slowest store and load return paths at 52% and
+48%, the store pins' tracks in the south half, the count of instances added
+or moved, and each of the 477 clock cells. The table lists the findings and
+what was changed.
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-21   high     Two inverters sit between the          They move down with the pin (two       Run 17: the revision's route of the base
+                 ``st_ready`` pin and its halfway port  moves); section 18.2 says so.          reads +79 ps setup after repair; run 19
+                 buffer, beside the old pin. Moved                                             sign-off
+                 pins leave the path +5.5 ps instead
+                 of +105 ps.
+DR-22   medium   The global-route trial ran on an       The revision itself was routed on the  Run 17: revision routed clean after one
+                 earlier copy without the inverters,    kept base layout, detailed routing     reroute; run 19 sign-off
+                 rerouted clock nets and stopped at     and repairs included.
+                 global route.
+DR-23   medium   The east channel's busiest cut moves   Every signal net is routed again, and  Run 17: 216 violations after the first
+                 to about 77 um with 633 wires, 86%     nets left in violation take the base's detailed route, none after one reroute
+                 of its usable vertical tracks, where   reroute step (section 18.3).           of 166 nets; run 19
+                 cells fill 73 to 87% of the band.
+DR-24   medium   The frozen netlist and pin-shape       The frozen check keeps clock tree,     Run 19 sign-off, frozen check
+                 items must fail on any added buffer    logic, pin order and outline only.
+                 and on the moved pins.
+DR-25   medium   With ``scan_en`` held at 0, a netlist  The project's equivalence step pairs   Own check ``eco-equiv``; a netlist with
+                 with two scan inputs swapped proves    registers with no input held           the scan inputs of two store registers
+                 equal to the base.                     (section 18.4).                        swapped fails it
+DR-26   medium   "Added or moved" is undefined; fill    Count by name against the base: added, Run 17: 466 added, 118 moved, 0
+                 removal alone touches 52,575 cells,    moved (place or orientation) and       removed; run 19 sign-off goal
+                 and legalization shifts and re-orients removed, fill left out; base cells
+                 base cells.                            held during legalization.
+DR-27   low      Clock cells are placed, not fixed, and Clock cells are held and their nets    Run 19 sign-off, frozen check of the
+                 30 stand in the band that the moved    keep their wires.                      clock tree
+                 wires cross.
+DR-28   low      101.52 um is not a whole number of M6  Pins move by 1,586 tracks              Own check ``eco-pins`` (one shift,
+                 tracks, so no moved pin would lie on   (101.504 um).                          within a track of half the die height)
+                 a track.
+DR-29   low      Section 18.1 called ``cmp_thread`` a   Sentence corrected; the figures are    Run 17 record
+                 store output, and cited a run that had from run 17.
+                 no record.
+======= ======== ====================================== ====================================== ===========================================
+
+The review found these sound: the time left inside at the revised budgets
+(500, 545 and 611 ps) and the base slack figures of section 18.1, the fit of
+the 579 store pins (74.1 um of the 88.6 um band, the lowest 2.8 um above
+``cmp_thread``), hold at FF on every moved path after the move, and that no
+clock change is needed.
