@@ -34,10 +34,15 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Base state, for the count
+# Base state, for the count. Fill and decap cells (CORE SPACER) are left
+# out, since they are taken out and placed again.
 set base [dict create]
+set spacers [dict create]
 foreach inst [$block getInsts] {
   dict set base [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  if {[string match CORE_SPACER* [[$inst getMaster] getType]]} {
+    dict set spacers [$inst getName] 1
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -208,6 +213,19 @@ foreach net [$block getNets] {
 }
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_OUT)/eco_congestion.rpt -verbose
+
+# Slew and load are repaired on the new global routes as in the base, with
+# the base held: routed without it, two nets came out up to 7 ps over the
+# 320 ps slew limit.
+estimate_parasitics -global_routing
+foreach inst $held {
+  $inst setPlacementStatus LOCKED
+}
+source [file join [file dirname [info script]] .. flow drumlin_fpu grt_post.tcl]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 file mkdir $::env(REPORTS_DIR)
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$::all_args
@@ -215,6 +233,51 @@ detailed_route {*}$::all_args
 # The router left 839 violations in the band of the east channel that the
 # moved store wires cross. The base's own reroute of the nets left in
 # violation cleared them in one round.
+source [file join [file dirname [info script]] .. flow drumlin_fpu route_post.tcl]
+
+# ---------------------------------------------------------------------------
+# Slew on the routed wires
+# ---------------------------------------------------------------------------
+
+# Detours round the band that the moved wires cross left two nets 85 ps
+# over the slew limit at sign-off, which the repair on global routes did
+# not see. Slew and load are repaired once more on extracted parasitics,
+# the changed nets are routed again, and the reroute step follows.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_OUT)/eco_routed.spef
+read_spef -corner slow $::env(ECO_OUT)/eco_routed.spef
+read_spef -corner fast $::env(ECO_OUT)/eco_routed.spef
+foreach inst $held {
+  $inst setPlacementStatus LOCKED
+}
+# The store port drivers keep their size in the base, and here may grow
+# where a moved wire detours (st_data[349] read 336 ps against 320 ps).
+set port_drivers {}
+foreach bterm [$block getBTerms] {
+  if {[string first $eco::prefix [$bterm getName]] != 0 || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 0
+      lappend port_drivers [$iterm getInst]
+    }
+  }
+}
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+foreach inst $port_drivers {
+  $inst setDoNotTouch 1
+}
+detailed_placement
+global_route -end_incremental
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+detailed_route {*}$::all_args
 source [file join [file dirname [info script]] .. flow drumlin_fpu route_post.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -237,7 +300,7 @@ set present [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
+  if {[string match CORE_SPACER* [[$inst getMaster] getType]]} {
     continue
   }
   if {![dict exists $base $name]} {
@@ -247,7 +310,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [dict keys $base] {
-  if {![dict exists $present $name] && ![string match FILLER* $name]} {
+  if {![dict exists $present $name] && ![dict exists $spacers $name]} {
     incr removed
   }
 }
