@@ -619,20 +619,20 @@ its height to an even number of 0.27 um rows, so that the north and south
 rails carry the same net and the outline stays alike when the north row is
 mirrored. A margin of 2.16 um on every side gives the die. The 40% leaves
 room for scan, taps, the clock tree, hold buffers and repair, which added
-20% to the cell area between synthesis and the routed lane (run 16). The
+20% to the cell area between synthesis and the routed lane (run 18). The
 table gives the figures of both.
 
 ================================== ===================== =====================
-Figure                             Synthesis             Routed (run 16)
+Figure                             Synthesis             Routed (run 18)
 ================================== ===================== =====================
-Standard-cell area, taps included  2,141.3 um2           2,566.5 um2
+Standard-cell area, taps included  2,141.3 um2           2,580.2 um2
 Taps among the cells               none                  26.9 um2
 Macro area                         936.3 um2             936.3 um2
 Core                               79.326 x 79.380 um    79.326 x 79.380 um
 Core area free of macros           5,360.6 um2           5,360.6 um2
 Die                                83.646 x 83.700 um    83.646 x 83.700 um
-Utilization                        39.9%                 47.9%
-Cells and macros over whole core   48.9%                 55.6%
+Utilization                        39.9%                 48.1%
+Cells and macros over whole core   48.9%                 55.8%
 ================================== ===================== =====================
 
 15 Clocks

@@ -33,6 +33,10 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 15   top          GDS           +119.7      0          \-        186        0     \-
 16   lane         sign-off      +32.1       0          +12.5     0          0     2,540
 16   top          sign-off      +109        0          +13.9     186        0     4,430
+17   top          global route  +101.7      0          \-        131        \-    \-
+17   top          sign-off      +93.7       0          +2.2      117        0     \-
+18   lane         sign-off      +69.8       0          +13.2     0          0     2,553
+18   top          sign-off      +93.7       0          +2.2      117        0     4,302
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -40,7 +44,10 @@ Run 07's sign-off hold figure is for func mode, and shift mode missed by
 (own checks) is not a layout run and has no row. Run 13 stopped in detailed
 routing with 298 violations, and run 14 closed them with the reroute step;
 run 15's setup figure is the flow's own final report, since its sign-off
-run was stopped early. Runs 12 to 16 carry top scan chains.
+run was stopped early. Runs 12 to 18 carry top scan chains. Run 17's
+sign-off rows are timing-only runs of the kept layout, and its hold figure
+is at SS, the worst corner; run 18 is the whole sign-off of both levels
+from a clean checkout, whose top layout is the same as run 17's kept one.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.

@@ -1,28 +1,28 @@
 name,figure,value
 drumlin_fpu,bench_fma_per_cycle,8
 drumlin_fpu,bench_thread1_fma_per_cycle,6.522
-drumlin_fpu,cell_area_um2,4429.68
+drumlin_fpu,cell_area_um2,4302.02
 drumlin_fpu,core_area_um2,77255.8
 drumlin_fpu,die_area_um2,77571.4
 drumlin_fpu,excepted_endpoints,148
 drumlin_fpu,exceptions,9
-drumlin_fpu,hold_slack_ns,0.01385
+drumlin_fpu,hold_slack_ns,0.002199
 drumlin_fpu,max_delays_ns,33.333
 drumlin_fpu,period_ns,1.111
-drumlin_fpu,power_mw,307.473
-drumlin_fpu,setup_slack_ns,0.108958
-drumlin_fpu,synth_cells,17283
+drumlin_fpu,power_mw,307.952
+drumlin_fpu,setup_slack_ns,0.093727
+drumlin_fpu,synth_cells,17513
 drumlin_fpu,timed_endpoints,27972
-drumlin_fpu,wire_length_um,588997
-fpu_lane,cell_area_um2,2539.56
+drumlin_fpu,wire_length_um,584417
+fpu_lane,cell_area_um2,2553.29
 fpu_lane,core_area_um2,6296.9
 fpu_lane,die_area_um2,7001.17
 fpu_lane,excepted_endpoints,0
 fpu_lane,exceptions,1
-fpu_lane,hold_slack_ns,0.012524
+fpu_lane,hold_slack_ns,0.01324
 fpu_lane,period_ns,1.111
-fpu_lane,power_mw,36.2987
-fpu_lane,setup_slack_ns,0.032091
+fpu_lane,power_mw,36.4739
+fpu_lane,setup_slack_ns,0.069752
 fpu_lane,synth_cells,14491
 fpu_lane,timed_endpoints,10470
-fpu_lane,wire_length_um,107166
+fpu_lane,wire_length_um,109952
