@@ -123,10 +123,27 @@ buffer halfway (run 17's layout before the port buffers) the trial read:
    pins moved    GRT-9010 64 gcell edges exceed the adjusted capacity by 64 tracks
                  worst slack max 5.42 (cmp_thread), st_ready 68.6
 
-The revision itself was then routed on the kept layout (see the
-specification, section 18). Detailed routing of every signal net stopped
-with 839 violations in the east channel between 60 and 100 um, which the
-base's reroute step cleared in one round of 412 nets.
+The revision itself (specification, section 18) was then built on the kept
+layout in a copy of the project, and each attempt was timed with the
+sign-off command's slack, electrical, frozen and equivalence checks.
+
+==== ============================================== ============================================
+Try  Change                                         Result
+==== ============================================== ============================================
+1    store nets routed around the base's wires      about 3,000 violations after seven passes;
+     (pins moved by 101.52 um, off their tracks)    880 cells resized by the default repair
+2    pins on M6 tracks (101.504 um), the st_ready   setup +60.9 ps at global route (+0.7 with the
+     inverters moved with the pin, every signal     inverters left at the old pin); 839
+     net routed again                               violations, cleared by one reroute of 412
+                                                    nets; 2 pins 7 ps over the slew limit
+3    slew repair on the new global routes, as in    216 violations, one reroute of 166 nets; 2
+     the base                                       pins 85 ps over the slew limit and
+                                                    ``st_data[349]`` 16 ps over at sign-off
+4    slew repair again on extracted parasitics,     electrical, slack, frozen and equivalence
+     store port drivers free to grow                pass; 77 instances added and 118 moved
+==== ============================================== ============================================
+
+The fourth try is the revision's script as committed.
 
 Not checked here: power, drop, DRC and LVS of the kept layout, which the
 whole sign-off of run 18 covers.
