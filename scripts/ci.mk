@@ -90,9 +90,11 @@ ci-signoff-top:
 	$(call ci_signoff,signoff/drumlin_fpu.toml,--only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_top)
 
 # The revision's configuration: its lock and design checks
+CI_ECO_CHECKS := lock,design
+
 ci-signoff-eco:
 	@mkdir -p $(CI_DIR)
-	$(call ci_signoff,signoff/drumlin_fpu_eco.toml,--only lock,design -j $(CI_SIGNOFF_JOBS),ci_eco)
+	$(call ci_signoff,signoff/drumlin_fpu_eco.toml,--only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_eco)
 
 # Constraints and taps ahead of routing, on the placed lane and on the
 # synthesized top
