@@ -187,3 +187,50 @@ The review found these sound: the time left inside at the revised budgets
 the 579 store pins (74.1 um of the 88.6 um band, the lowest 2.8 um above
 ``cmp_thread``), hold at FF on every moved path after the move, and that no
 clock change is needed.
+
+5 Review of the load return clock branch and port buffers
+==========================================================
+
+The changes of run 17 (specification, sections 15 and 17) were reviewed the
+same way on the layout of run 18: the load return registers' own clock
+branch, a port buffer on every switching input, the ``st_ready`` buffer
+halfway between its pins and the fanout bound of 64. Every path class into
+and out of the branch was timed at SS, TT and FF in both modes. The table
+lists the findings. None fails sign-off as constrained, and the base layout
+is not changed after run 18, so each stands as a known limit.
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-30   medium   Port buffers are placed, not fixed,    None in the base. The limits name a    Run 18 sign-off with the BUFx2 driver
+                 and 212 of 609 inputs reach their      BUFx2 driver for the ports, and the    (hold +2.2 ps); the integration notes,
+                 first cell more than 10 um from the    integration notes require it. Fixing   section 9
+                 pin (``port_buffer267`` 95.6 um).      each buffer at its pin is the cure
+                 With a BUFx4f driver ``ld_data[241]``  for a later revision.
+                 misses hold by 14.7 ps at SS.
+DR-31   low      Branch and tree share only the clock   None. A branch taken from a node of    Run 18 sign-off (hold passes); the worst
+                 port, so no common path is credited:   the register tree would share more.    such hop was timed at 3.5 ps (SS)
+                 the scan hop ``lane_valid[5]`` to
+                 ``lane_data[386]`` has 3.5 ps of hold
+                 at SS.
+DR-32   low      The routed lead is 17.8 ps at SS       Section 15 gives the routed figure.    Run 18 layout, timed at SS, TT and FF
+                 (19.3 ps at FF), below the 20 to
+                 40 ps that the flow aims at.
+DR-33   low      ``return_data[359]``,                  None. Their paths pass (setup          Run 18 sign-off
+                 ``return_data[369]`` and               169.8 ps, hold 58.8 ps at SS).
+                 ``return_valid`` stay on the register
+                 tree: their pin paths have six cells,
+                 and the branch follows two.
+DR-34   low      The three roots on the ``clk`` port    None. Sign-off's 60 ps limit holds at  Run 18 sign-off, clock slew 26.8 ps at
+                 net see 71 to 74 ps of slew at TT.     every register clock pin.              the registers
+DR-35   low      The scan enable tree (21 buffers,      Section 17 says ``scan_en`` is held    Own scan shift checks at 10 ns; run 18
+                 1,916 ps at SS) is timed in neither    by case analysis in both modes; it     sign-off
+                 mode.                                  fits the 10 ns shift period.
+======= ======== ====================================== ====================================== ===========================================
+
+The review found these sound: the lead at every corner against the 55 ps
+window (worst port register 26.2 to 27.7 ps from the mean), the lanes
+against the branch within 70 ps, hold and setup on every path class into
+and out of the branch in both modes, the delay cells' slew, the
+``st_ready`` buffer (fixed 50.8 um below its pin, +105.2 ps), and the
+nets at the fanout bound.

@@ -646,8 +646,9 @@ unit. Every register outside the reset synchronizers has a synchronous reset
 or none, because the ASAP7 scan flip-flop has no asynchronous reset.
 
 The load return port registers and the lane data registers behind the swap
-are clocked by a branch of their own, 20 to 40 ps ahead of the mean arrival
-at the slow corner. A hold check at an input port counts the launch from the
+are clocked by a branch of their own, ahead of the mean arrival (the flow
+aims at 20 to 40 ps at the slow corner, and the routed branch of run 18 is
+17.8 ps ahead at SS and 19.3 ps at FF). A hold check at an input port counts the launch from the
 mean arrival and the capture at the port register, each with its own 5%
 derate over the whole tree, so on the common tree each load return bit
 needed about seven hold buffers. Both stages move together because only the
@@ -718,7 +719,9 @@ chip-top revision, as the store output registers do. The scan ports of the
 primary-row chains are the other exception: their first and last top
 flip-flops lie in the north half of the die, up to about 110 um from their
 pins on the south edge, which the 50% budget covers. ``scan_en`` reaches
-every scan flip-flop through a buffer tree and is held at 0 in func mode.
+every scan flip-flop through a buffer tree and is held by case analysis in
+both modes (0 in func, 1 in shift), so it has no budget. Its tree takes
+about 1.9 ns at SS, well inside the 10 ns shift period.
 
 The lane's ports are budgeted inside the top's cycles. The control inputs
 that are registered at the lane pin have the rest of DST. The read
