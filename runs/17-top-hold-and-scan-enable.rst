@@ -143,7 +143,11 @@ Try  Change                                         Result
      store port drivers free to grow                pass; 77 instances added and 118 moved
 ==== ============================================== ============================================
 
-The fourth try is the revision's script as committed.
+The fourth try is the revision's script as committed, but that copy of the
+project lacked the tool setting that keeps the repairs to failing paths,
+so its repair also resized cells on paths that met and moved 118 cells in
+legalization. Built by make from the committed sources (run 19), the
+revision added 67 instances and moved 18.
 
 Not checked here: power, drop, DRC and LVS of the kept layout, which the
 whole sign-off of run 18 covers.
