@@ -259,7 +259,10 @@ doc/images/fpu_lane_route.png: $(BUILD)/fpu_lane/fpu_lane_route.png
 doc/images/drumlin_fpu_route.png: $(BUILD)/drumlin_fpu/drumlin_fpu_route.png
 	$(reduce_picture)
 
-doc-images: doc/images/fpu_lane_route.png doc/images/drumlin_fpu_route.png
+doc/images/drumlin_fpu_eco_route.png: $(ECO_WORK)/drumlin_fpu_eco_route.png
+	$(reduce_picture)
+
+doc-images: doc/images/fpu_lane_route.png doc/images/drumlin_fpu_route.png doc/images/drumlin_fpu_eco_route.png
 
 # ---------------------------------------------------------------------------
 # Test inputs

@@ -35,9 +35,9 @@ Measured figures                 run 18                     run 19, its own sign
 
 Run 18 is the sign-off of both levels (``make signoff``) from a fresh clone
 of commit 0b389cf. Every measured figure below is from run 18 and is for
-the base unless it says otherwise. The revision had not been signed off when
-this was written. For it this document gives only what is fixed by
-construction, and its measured figures are in the record of run 19.
+the base unless it says otherwise. The revision was built by make on the
+base and signed off in run 19 (a fresh clone of commit 4591261), whose
+figures are given where they differ from the base's.
 
 2 Pins
 ======
@@ -197,8 +197,9 @@ itself.
 The revision keeps the clock tree of the base by construction. No clock
 cell is added, moved or resized, which holds the register tree, the lane
 trunk, the load return branch and their delay cells (477 cells), and the
-clock nets keep their wires (the specification, section 18.3). Its measured
-arrivals are in the record of run 19.
+clock nets keep their wires (the specification, section 18.3). Its mean
+arrival at SS is 472.4 ps and its port registers lie within 31.2 ps of the
+mean (run 19).
 
 4 Resets
 ========
@@ -348,7 +349,7 @@ The power of the base in run 18 is 308.0 mW at TT in func mode on the
 testbench's workload, of which 291.8 mW is in the eight lanes (36.47 mW
 each) and 16.2 mW in the top's own logic. Of a lane's 36.47 mW, 25.94 mW is
 in its four register-file macros. The power is an estimate as well. The
-revision's drop and power are in the record of run 19.
+revision draws 307.87 mW and drops 1.46% on VDD and 1.23% on VSS (run 19).
 
 7 Port budgets
 ==============
@@ -417,7 +418,9 @@ at SS and FF (section 8.2). The lane's own sign-off in run 18 gave +69.8 ps
 of setup slack at SS and +13.2 ps of hold slack at FF. Timed flat across
 both levels, the base had +72.4 ps of setup at SS and +8.2 ps of hold at FF,
 with a clock skew of 61.7 ps at SS and 57.4 ps at FF against 100 ps. The
-revision's results are in the record of run 19.
+revision, at its revised budgets, has +47.2 ps of setup and +9.3 ps of hold
+at sign-off, and +31.5 ps of setup and +11.0 ps of hold flat, with 63.4 ps
+and 62.6 ps of skew (run 19).
 
 8.2 Hand-off views
 ------------------
@@ -500,15 +503,15 @@ names one.
   load return input before the mean arrival. The repair kept a 15 ps
   margin at global route and the loss came with detailed routing of the
   branch (run 17). The revision keeps the clock tree and the branch, and
-  its figure is in the record of run 19.
+  its worst hold slack is +9.3 ps at SS (run 19).
 * The store output band of the east channel needs nearly every vertical
   track at its upper end. Detailed routing of the base stopped with 298
   violations in runs 13 and 14 and needed the reroute step, one round of
   179 nets. In runs 16 and 18 it closed in its first call. The revision,
   whose store wires turn from north to south, stopped with 839 violations
-  between 60 and 100 um in its trial routing (run 17) and needed one round
-  of 412 nets. Any later change in the east channel should expect the
-  same.
+  between 60 and 100 um in one of its trial routes (run 17) and needed one
+  round of 412 nets, while run 19 closed in the first call. Any later
+  change in the east channel should expect the same.
 * The figures of section 8.2 that rest on the register file are estimates,
   and the macro's layout must come from outside the block.
 * Sign-off times the top with the lanes' timing views, not flat. The flat
@@ -527,5 +530,5 @@ names one.
 * ``rst_n`` and ``apb_presetn`` are timed only by their maximum delays.
 * At most 1,500 top-level instances of the base may be added, moved or
   removed in the revision, and its netlist must be equal to the base's
-  (the specification, sections 18.3 and 18.4). Its count and equivalence
-  are in the record of run 19.
+  (the specification, sections 18.3 and 18.4). Run 19 added 67 and moved
+  18, and proved its netlist equal to the base's.
