@@ -37,6 +37,7 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 17   top          sign-off      +93.7       0          +2.2      117        0     \-
 18   lane         sign-off      +69.8       0          +13.2     0          0     2,553
 18   top          sign-off      +93.7       0          +2.2      117        0     4,302
+19   revision     sign-off      +47.2       0          +9.3      \-         0     4,307
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -48,6 +49,8 @@ run was stopped early. Runs 12 to 18 carry top scan chains. Run 17's
 sign-off rows are timing-only runs of the kept layout, and its hold figure
 is at SS, the worst corner; run 18 is the whole sign-off of both levels
 from a clean checkout, whose top layout is the same as run 17's kept one.
+Run 19 is the chip-top revision, at its own budgets (52% and 48%), built by
+make on run 18's base layout.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
