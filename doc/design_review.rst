@@ -228,8 +228,8 @@ DR-35   low      The scan enable tree (21 buffers,      Section 17 says ``scan_e
                  mode.                                  fits the 10 ns shift period.
 ======= ======== ====================================== ====================================== ===========================================
 
-The review found these sound: the lead at every corner against the 55 ps
-window (worst port register 26.2 to 27.7 ps from the mean), the lanes
+The review found these sound: the branch's advance at every corner against
+the 55 ps window (worst port register 26.2 to 27.7 ps from the mean), the lanes
 against the branch within 70 ps, hold and setup on every path class into
 and out of the branch in both modes, the delay cells' slew, the
 ``st_ready`` buffer (fixed 50.8 um below its pin, +105.2 ps), and the

@@ -4,8 +4,8 @@
 # -----------------------------------------------------------------------------
 
 # One corner per session, as for the lane. The mode's constraints are
-# written out resolved, so they no longer need the helper that the project's
-# SDC sources.
+# written out resolved, so they no longer need the budget script that the
+# project's SDC sources.
 set corner $::env(VIEW_CORNER)
 set output $::env(VIEW_DIR)
 set name   $::env(VIEW_NAME)
