@@ -73,8 +73,17 @@ Flat skew SS / FF              61.7 / 57.4 ps     63.4 / 62.6 ps
 
 The revision's budgets were checked by a sign-off run of its configuration
 with the base's constraints in place of its own (a scratch copy of the
-configuration), whose ``sdc`` check must fail on the 42% and 40% delays if
-the revision's 52% and 48% entries bind.
+configuration, ``--only sdc``). Its ``sdc`` check failed on exactly the
+ports whose budgets the revision changes, at the revision's bars, and left
+``st_ready`` at 42%:
+
+.. code-block:: text
+
+   FAIL  sdc          19 of 21 items passed
+     fail input_delay/func: ld_data[0], ld_data[100], ld_data[101] and 511 more: [0, 0.444] ns
+          against the mean clock arrival at SS (min at most 0, max at least 0.53328)
+     fail output_delay/func: cmp_thread, cmp_valid, st_byte_en[0] and 577 more: [0, 0.467] ns
+          against the mean clock arrival at SS (min at most 0, max at least 0.57772)
 
 Not done in this run: the base top's own sign-off (run 18 covers the same
 layout), the base's flat timing own checks (run 18), and the release runs.
