@@ -20,17 +20,17 @@ split into its parts. Sign-off times an input from the mean-arrival register
 ``u_issue.gen_lane[0].enable_c`` and credits no common clock path to a port
 path, so both clock paths carry their derate in full.
 
-======================================================== ==========
-Part of the hold requirement, ``ld_data[240]``, FF        ps
-======================================================== ==========
-Port register clocked after the mean (309.9 against 287.2) +22.7
-5% derate on both clock paths (325.4 and 272.9 ps)        +30.0
-Hold uncertainty                                          +8.0
-Library hold time                                         +5.9
-Port delay and wire without hold buffers                  -16.8
-Needed from hold buffers                                  49.8
-Given by its 5 hold buffers                               86
-======================================================== ==========
+============================================================ ==========
+Part of the hold requirement, ``ld_data[240]``, FF           ps
+============================================================ ==========
+Port register clocked after the mean (309.9 against 287.2)   +22.7
+5% derate on both clock paths (325.4 and 272.9 ps)           +30.0
+Hold uncertainty                                             +8.0
+Library hold time                                            +5.9
+Port delay and wire without hold buffers                     -16.8
+Needed from hold buffers                                     49.8
+Given by its 5 hold buffers                                  86
+============================================================ ==========
 
 The derate follows the insertion, which the lanes set: the lane trunk and
 the lane's own tree reach its registers at 481 ps at SS before any balance,
