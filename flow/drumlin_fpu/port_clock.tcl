@@ -155,8 +155,8 @@ proc port_clock::mean_arrival {} {
   return [expr {$total / [llength $::top_port_clock_registers]}]
 }
 
-# Delay cells go in front of the branch until it is no more than the lead
-# ahead of the mean arrival of all registers
+# Delay cells go in front of the branch until it is no more than the set
+# advance ahead of the mean arrival of all registers
 proc port_clock::balance {root} {
   variable delay_cell
   variable delay_cells
