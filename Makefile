@@ -297,7 +297,8 @@ signoff: final-lane views-lane final-top final-eco
 # For each revision of the top: GDS with the lanes, abstract, timing views at
 # each corner, netlist, parasitics and the constraints of each mode; for the
 # lane: GDS, abstract, timing views, netlist, parasitics and constraints.
-# The kit has one set of RC rules, so one parasitics file serves every corner.
+# The kit has one set of RC rules: each corner's parasitics file is a copy of
+# the one extraction, named for its corner as the timing views are.
 HANDOFF      := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
@@ -319,7 +320,7 @@ define top_handoff
 	@mkdir -p $(4)
 	cp $(2)/final.gds $(4)/drumlin_fpu.gds
 	cp $(1)/6_final.v $(4)/drumlin_fpu.v
-	cp $(1)/6_final.spef $(4)/drumlin_fpu.spef
+	for corner in $(VIEW_CORNERS); do cp $(1)/6_final.spef $(4)/drumlin_fpu_$$corner.spef || exit 1; done
 	$(foreach corner,$(VIEW_CORNERS),$(call top_view,$(1),$(3),$(4),drumlin_fpu,$(corner),func,$(if $(filter slow,$(corner)),VIEW_LEF=$(abspath $(4))/drumlin_fpu.lef))
 	)
 	$(foreach mode,$(VIEW_MODES),$(call top_view,$(1),$(3),$(4),drumlin_fpu,none,$(mode),VIEW_SDC_OUT=$(abspath $(4))/drumlin_fpu_$(mode).sdc)
@@ -330,7 +331,7 @@ handoff: final-lane views-lane final-top final-eco
 	@mkdir -p $(HANDOFF)/fpu_lane
 	cp $(LANE_WORK)/final.gds $(HANDOFF)/fpu_lane/fpu_lane.gds
 	cp $(LANE_WORK)/final.v $(HANDOFF)/fpu_lane/fpu_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/fpu_lane/fpu_lane.spef
+	for corner in $(VIEW_CORNERS); do cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/fpu_lane/fpu_lane_$$corner.spef || exit 1; done
 	cp $(LANE_VIEWS)/fpu_lane.lef $(LANE_VIEWS)/fpu_lane_*.lib $(HANDOFF)/fpu_lane/
 	cp constraints/fpu_lane.sdc $(HANDOFF)/fpu_lane/
 	$(call top_handoff,$(TOP_RESULTS),$(TOP_WORK),constraints/drumlin_fpu.sdc,$(HANDOFF)/base)

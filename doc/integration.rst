@@ -437,19 +437,23 @@ File                          Contents
 ``drumlin_fpu_typical.lib``   timing model at TT, func mode
 ``drumlin_fpu_fast.lib``      timing model at FF, func mode
 ``drumlin_fpu.v``             final netlist, scan chains stitched
-``drumlin_fpu.spef``          parasitics for every corner
+``drumlin_fpu_slow.spef``     parasitics at SS
+``drumlin_fpu_typical.spef``  parasitics at TT
+``drumlin_fpu_fast.spef``     parasitics at FF
 ``drumlin_fpu_func.sdc``      constraints of func mode
 ``drumlin_fpu_shift.sdc``     constraints of shift mode
 ============================= ===================================================
 
 The lane's folder ``build/handoff/fpu_lane`` holds ``fpu_lane.gds``,
 ``fpu_lane.lef``, ``fpu_lane_slow.lib``, ``fpu_lane_typical.lib``,
-``fpu_lane_fast.lib``, ``fpu_lane.v``, ``fpu_lane.spef`` and
+``fpu_lane_fast.lib``, ``fpu_lane.v``, ``fpu_lane_slow.spef``,
+``fpu_lane_typical.spef``, ``fpu_lane_fast.spef`` and
 ``fpu_lane.sdc``, and ``build/handoff/contents.txt`` lists every file.
 
 The slow, typical and fast views use the ASAP7 SS, TT and FF libraries with
-the lane's view of the same corner. One parasitics file serves every corner
-because the kit has one set of RC rules. Each timing model is written in its
+the lane's view of the same corner. The kit has one set of RC rules, so
+the three parasitics files of a revision or of the lane are copies of one
+extraction, each named for its corner. Each timing model is written in its
 own session, with the source latency at 0 and without the constraints'
 driving cells, which the chip's own drivers replace. The top's constraints
 are written out resolved for each mode and keep the driving cells. The
