@@ -30,14 +30,16 @@ Store bus pins, east edge        113.488 to 201.936 um      11.984 to 100.432 um
 Load return input budget         40% of the period          48% of the period
 Store and completion out budget  42% of the period          52% of the period
 Hand-off folder                  ``build/handoff/base``     ``build/handoff/eco``
-Measured figures                 run 18                     run 19, its own sign-off run
+Measured figures                 run 20 (as run 18)         run 20 (as run 19)
 ================================ ========================== ============================
 
-Run 18 is the sign-off of both levels (``make signoff``) from a fresh clone
-of commit 0b389cf. Every measured figure below is from run 18 and is for
-the base unless it says otherwise. The revision was built by make on the
-base and signed off in run 19 (a fresh clone of commit 4591261), whose
-figures are given where they differ from the base's.
+Run 20 is the release run of release 1.0: ``make signoff`` with
+``--release`` from a fresh clone of commit a2deeeb, which built the lane,
+the base and the revision and signed off all three. Every measured figure
+below is from run 20 and is for the base unless it says otherwise; the
+revision's figures are given where they differ from the base's. Each equals
+that of the earlier sign-off runs 18 (base, commit 0b389cf) and 19
+(revision, commit 4591261). A figure from another run names it.
 
 2 Pins
 ======
@@ -166,7 +168,7 @@ which is the insertion from the ``clk`` pin given in the table. A chip
 register clocked earlier or later than that moves the margin of its path
 by the difference, out of the budget of its port.
 
-The table gives the mean arrivals of the base in run 18, and the largest
+The table gives the mean arrivals of the base in run 20, and the largest
 distance of a port register from the mean. The budgets assume every port
 register within 5% of the period of the mean, that is 55.6 ps for ``clk``
 (1,658 port registers) and 500 ps for ``apb_pclk`` (57 port registers).
@@ -199,7 +201,7 @@ cell is added, moved or resized, which holds the register tree, the lane
 trunk, the load return branch and their delay cells (477 cells), and the
 clock nets keep their wires (the specification, section 18.3). Its mean
 arrival at SS is 472.4 ps and its port registers lie within 31.2 ps of the
-mean (run 19).
+mean (run 20).
 
 4 Resets
 ========
@@ -220,13 +222,13 @@ Assertion is asynchronous and may come at any time. Release needs no timing
 relation to the clock either, because the synchronizer retimes it. The two
 synchronizers are the only registers with an asynchronous set. Every other
 register has a synchronous reset or none, and the lanes take a registered
-copy of the core reset one cycle later. In run 18 the recovery slack of
+copy of the core reset one cycle later. In run 20 the recovery slack of
 ``rst_n`` at its synchronizer was +1,086.5 ps at SS.
 
 The chip must guarantee the following.
 
 * Each clock runs while its reset is asserted, and each reset lasts at
-  least 8 cycles of its own clock. The four-state reset check (run 18)
+  least 8 cycles of its own clock. The four-state reset check (run 20)
   holds each reset low for 8 cycles and finds the control outputs known
   from the last of them.
 * The core's own interface to the block takes the same reset as
@@ -270,7 +272,7 @@ Chain   ``scan_in`` x (um) ``scan_out`` x (um) Lane column  Row
 ======= ================== =================== ============ ===============
 
 In shift mode both clocks run at 10 ns and ``clk`` shifts every chain. In
-run 18 the eight chains held 2,963 to 3,168 flip-flops each, and all
+run 20 the eight chains held 2,963 to 3,168 flip-flops each, and all
 shifted.
 
 Each scan output is driven through a buffer by the inverting output of the
@@ -334,7 +336,7 @@ be computed again.
 
 The 3% static drop of the 0.7 V supply is shared out as 1.0% within a lane,
 measured from the lane's M6 pins, and 2.0% at the top, measured from the
-feed points. The table gives the drops of run 18, which are estimates
+feed points. The table gives the drops of run 20, which are estimates
 (section 8.2).
 
 ======= ======== =========================== =========================================
@@ -345,11 +347,11 @@ Top     2.0%     1.465% (10.3 mV), in lane   1.232% (8.62 mV), in lane
                  ``gen_pair[2].u_primary``   ``gen_pair[0].u_primary``
 ======= ======== =========================== =========================================
 
-The power of the base in run 18 is 308.0 mW at TT in func mode on the
+The power of the base in run 20 is 308.0 mW at TT in func mode on the
 testbench's workload, of which 291.8 mW is in the eight lanes (36.47 mW
 each) and 16.2 mW in the top's own logic. Of a lane's 36.47 mW, 25.94 mW is
 in its four register-file macros. The power is an estimate as well. The
-revision draws 307.87 mW and drops 1.46% on VDD and 1.23% on VSS (run 19).
+revision draws 307.87 mW and drops 1.46% on VDD and 1.23% on VSS (run 20).
 
 7 Port budgets
 ==============
@@ -399,8 +401,8 @@ of the die, up to about 110 um from their pins.
 8.1 Results of the base
 -----------------------
 
-Run 18 ended SIGNOFF PASS at both levels. The table gives the slack of the
-base at each corner.
+Run 20 ended SIGNOFF PASS at both levels and for the revision. The table
+gives the slack of the base at each corner.
 
 ============================== ============ ============ ============
 Slack (ps)                     SS           TT           FF
@@ -414,13 +416,13 @@ Recovery of ``rst_n``, func    +1,086.5     +1,253.1     +1,352.6
 ============================== ============ ============ ============
 
 The slack of paths that start or end at a register-file macro is an estimate
-at SS and FF (section 8.2). The lane's own sign-off in run 18 gave +69.8 ps
+at SS and FF (section 8.2). The lane's own sign-off in run 20 gave +69.8 ps
 of setup slack at SS and +13.2 ps of hold slack at FF. Timed flat across
 both levels, the base had +72.4 ps of setup at SS and +8.2 ps of hold at FF,
 with a clock skew of 61.7 ps at SS and 57.4 ps at FF against 100 ps. The
 revision, at its revised budgets, has +47.2 ps of setup and +9.3 ps of hold
 at sign-off, and +31.5 ps of setup and +11.0 ps of hold flat, with 63.4 ps
-and 62.6 ps of skew (run 19).
+and 62.6 ps of skew (run 20).
 
 8.2 Hand-off views
 ------------------
@@ -461,7 +463,7 @@ lane's constraints are the project's own, which select the mode from a
 variable and read the sign-off command's port budget procedures.
 
 The lane's views give its insertion from its ``clk`` pin. The table gives
-the mean arrival of the lane's own sign-off in run 18 and the clock tree
+the mean arrival of the lane's own sign-off in run 20 and the clock tree
 paths of its views at a 0 ps input transition, which grow with the
 transition.
 
@@ -507,14 +509,14 @@ names one.
   load return input before the mean arrival. The repair kept a 15 ps
   margin at global route and the loss came with detailed routing of the
   branch (run 17). The revision keeps the clock tree and the branch, and
-  its worst hold slack is +9.3 ps at SS (run 19).
+  its worst hold slack is +9.3 ps at SS (run 20).
 * The store output band of the east channel needs nearly every vertical
   track at its upper end. Detailed routing of the base stopped with 298
   violations in runs 13 and 14 and needed the reroute step, one round of
-  179 nets. In runs 16 and 18 it closed in its first call. The revision,
+  179 nets. In runs 16, 18 and 20 it closed in its first call. The revision,
   whose store wires turn from north to south, stopped with 839 violations
   between 60 and 100 um in one of its trial routes (run 17) and needed one
-  round of 412 nets, while run 19 closed in the first call. Any later
+  round of 412 nets, while runs 19 and 20 closed in the first call. Any later
   change in the east channel should expect the same.
 * The figures of section 8.2 that rest on the register file are estimates,
   and the macro's layout must come from outside the block.
@@ -534,5 +536,5 @@ names one.
 * ``rst_n`` and ``apb_presetn`` are timed only by their maximum delays.
 * At most 1,500 top-level instances of the base may be added, moved or
   removed in the revision, and its netlist must be equal to the base's
-  (the specification, sections 18.3 and 18.4). Run 19 added 67 and moved
-  18, and proved its netlist equal to the base's.
+  (the specification, sections 18.3 and 18.4). Run 20, as run 19, added 67
+  and moved 18, and proved its netlist equal to the base's.

@@ -38,6 +38,9 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 18   lane         sign-off      +69.8       0          +13.2     0          0     2,553
 18   top          sign-off      +93.7       0          +2.2      117        0     4,302
 19   revision     sign-off      +47.2       0          +9.3      \-         0     4,307
+20   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+20   top          sign-off      +93.7       0          +2.2      \-         0     4,302
+20   revision     sign-off      +47.2       0          +9.3      \-         0     4,307
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -50,7 +53,10 @@ sign-off rows are timing-only runs of the kept layout, and its hold figure
 is at SS, the worst corner; run 18 is the whole sign-off of both levels
 from a clean checkout, whose top layout is the same as run 17's kept one.
 Run 19 is the chip-top revision, at its own budgets (52% and 48%), built by
-make on run 18's base layout.
+make on run 18's base layout. Run 20 is the release run of every level
+and both revisions from a clean checkout of commit a2deeeb, with the
+figures of runs 18 and 19; its rows give the sign-off figures only, with
+the tops' hold at SS, the worst corner.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
