@@ -500,8 +500,8 @@ names one.
   must drive the inputs no harder. The port buffers are not fixed at their
   pins, and 212 of the 609 inputs reach their first cell more than 10 um
   from the pin, so a stronger driver makes the pin net faster: with a
-  ``BUFx4f`` driver ``ld_data[241]`` misses hold by 14.7 ps at SS (design
-  review, DR-30).
+  ``BUFx4f`` driver ``ld_data[241]`` misses hold by 14.7 ps at SS. Both
+  figures were measured on run 18's layout (design review, DR-30).
 * Hold at the load return ports is thin in the base. The worst path,
   ``ld_data[241]`` to ``u_load.return_data[241]``, has +2.2 ps at SS,
   +6.3 ps at TT and +6.9 ps at FF. It counts the launch from the mean
