@@ -101,7 +101,16 @@ it should:
    eco  drumlin_fpu_{slow,typical,fast}  200.9  135.1   98.8 ps
 
 A clean clone of the same commit passed the test command on this machine
-(``make ci``: 5 passed, 0 failed).
+(``make ci``: 5 passed, 0 failed), and so did a clean clone of commit
+fa120f1, which holds this record and the README of the release. A further
+clean clone of fa120f1, run without
+the locked limits beside it, failed its sign-off step once: the lane's
+mutant check ended in ERROR because the sign-off command could not start
+one of its bench scripts (``prlimit: failed to execute .../test=reset.sh:
+Text file busy``), while the other checks of the step and the other four
+steps passed. The error is in starting the bench, not a test result, and
+the same check passed in run 20 and in the other CI runs named here; it
+is listed here as seen.
 
 Release 1.0 is commit a2deeeb. Later commits change only documents and
 run records.
