@@ -58,7 +58,9 @@ EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
 EQUIV_REFERENCE = gatesyn ref --top $(1) $(addprefix --lib ,$(2)) \
                   $(addprefix --remove-port ,$(3)) --findings $(4).findings -o $(4) $(5)
 
-# Job file from a template, run as $(call EQUIV_JOB,TEMPLATE,LIBS) > JOB
+# Job file from a template, run as $(call EQUIV_JOB,TEMPLATE,LIBS) > JOB.
+# The lane's RTL-to-netlist job starts from EQUIV_LANE_TEMPLATE.
+EQUIV_LANE_TEMPLATE := tools/eqcheck_lane.yaml
 EQUIV_JOB = sed -e "s|@LIBERTY_FILES@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip \
                 $(foreach lib,$(2),'$(lib)')))|" -e "s|@THREADS@|$(THREADS)|" $(1)
 
