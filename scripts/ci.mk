@@ -134,5 +134,5 @@ equiv-lane: $(LANE_RESULTS)/3_place.odb
 	    -e 's/^ *output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' \
 	    $(EQUIV_LANE_DIR)/fpu_lane_placed.v > $(EQUIV_LANE_DIR)/in/placed.v
 	$(call EQUIV_REFERENCE,fpu_lane,$(SS_LIBS),scan_out,$(EQUIV_LANE_DIR)/in/reference.v,$(LANE_RTL))
-	$(call EQUIV_JOB,tools/eqcheck_lane.yaml,$(SS_LIBS)) > $(EQUIV_LANE_DIR)/job.yaml
+	$(call EQUIV_JOB,$(EQUIV_LANE_TEMPLATE),$(SS_LIBS)) > $(EQUIV_LANE_DIR)/job.yaml
 	cd "$$(readlink -f $(EQUIV_LANE_DIR))" && $(EQUIV_RUN) job.yaml
