@@ -11,7 +11,7 @@ Every run that decided something is listed below, with the stage it
 reached. Setup figures are at SS with 5% derate and 33 ps of uncertainty,
 hold at FF. Area is the standard-cell area without fill. A dash means the
 figure was not measured in that run. Each run has its record beside this
-file.
+file, and runs 14 and 15 share one.
 
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC   Area (um2)
