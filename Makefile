@@ -279,7 +279,7 @@ include scripts/own.mk
 
 # Rebuilds both levels and the chip-top revision to GDS, then runs the
 # sign-off command on the lane, the top and the revision, one after the
-# other, and the own checks. After a change that
+# other, builds the hand-off and runs the own checks. After a change that
 # moves the recorded figures, SIGNOFF_OPTIONS=--record renews
 # runs/signoff.csv, which is then committed.
 SIGNOFF_OPTIONS ?=
@@ -288,6 +288,7 @@ signoff: final-lane views-lane final-top final-eco
 	signoff run signoff/fpu_lane.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	signoff run signoff/drumlin_fpu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
 	signoff run signoff/drumlin_fpu_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory own-checks
 
 # ---------------------------------------------------------------------------
@@ -296,9 +297,11 @@ signoff: final-lane views-lane final-top final-eco
 
 # For each revision of the top: GDS with the lanes, abstract, timing views at
 # each corner, netlist, parasitics and the constraints of each mode; for the
-# lane: GDS, abstract, timing views, netlist, parasitics and constraints.
-# The kit has one set of RC rules: each corner's parasitics file is a copy of
-# the one extraction, named for its corner as the timing views are.
+# lane: GDS, abstract, timing views, netlist, parasitics and the constraints
+# of each mode. The kit has one set of RC rules: each corner's parasitics file
+# is a copy of the one extraction, named for its corner as the timing views
+# are. The folder is built afresh, so that no file of an earlier hand-off
+# stays in it.
 HANDOFF      := $(BUILD)/handoff
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
@@ -328,12 +331,19 @@ define top_handoff
 endef
 
 handoff: final-lane views-lane final-top final-eco
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/fpu_lane
 	cp $(LANE_WORK)/final.gds $(HANDOFF)/fpu_lane/fpu_lane.gds
 	cp $(LANE_WORK)/final.v $(HANDOFF)/fpu_lane/fpu_lane.v
 	for corner in $(VIEW_CORNERS); do cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/fpu_lane/fpu_lane_$$corner.spef || exit 1; done
 	cp $(LANE_VIEWS)/fpu_lane.lef $(LANE_VIEWS)/fpu_lane_*.lib $(HANDOFF)/fpu_lane/
-	cp constraints/fpu_lane.sdc $(HANDOFF)/fpu_lane/
+	for mode in $(VIEW_MODES); do \
+	    LANE_MODE=$$mode LANE_MODE_LIBS="$(SS_LIBS)" LANE_MODE_DB=$(LANE_RESULTS)/6_final.odb \
+	    LANE_MODE_SPEF=$(LANE_RESULTS)/6_final.spef LANE_MODE_SDC=$(CURDIR)/constraints/fpu_lane.sdc \
+	    LANE_MODE_OUT=$(abspath $(HANDOFF))/fpu_lane/fpu_lane_$$mode.sdc \
+	        $(PNR_RUN) $(LANE_FLOW_DIR)/modes.tcl > $(HANDOFF)/fpu_lane/modes_$$mode.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF)/fpu_lane/modes_$$mode.log; exit 1; }; \
+	done
 	$(call top_handoff,$(TOP_RESULTS),$(TOP_WORK),constraints/drumlin_fpu.sdc,$(HANDOFF)/base)
 	$(call top_handoff,$(ECO_RESULTS),$(ECO_WORK),eco/drumlin_fpu_eco.sdc,$(HANDOFF)/eco)
 	find $(HANDOFF) -type f | sort > $(HANDOFF)/contents.txt

@@ -449,18 +449,23 @@ File                          Contents
 The lane's folder ``build/handoff/fpu_lane`` holds ``fpu_lane.gds``,
 ``fpu_lane.lef``, ``fpu_lane_slow.lib``, ``fpu_lane_typical.lib``,
 ``fpu_lane_fast.lib``, ``fpu_lane.v``, ``fpu_lane_slow.spef``,
-``fpu_lane_typical.spef``, ``fpu_lane_fast.spef`` and
-``fpu_lane.sdc``, and ``build/handoff/contents.txt`` lists every file.
+``fpu_lane_typical.spef``, ``fpu_lane_fast.spef``, ``fpu_lane_func.sdc``
+and ``fpu_lane_shift.sdc``, and ``build/handoff/contents.txt`` lists every
+file.
 
 The slow, typical and fast views use the ASAP7 SS, TT and FF libraries with
 the lane's view of the same corner. The kit has one set of RC rules, so
 the three parasitics files of a revision or of the lane are copies of one
 extraction, each named for its corner. Each timing model is written in its
 own session, with the source latency at 0 and without the constraints'
-driving cells, which the chip's own drivers replace. The top's constraints
-are written out resolved for each mode and keep the driving cells. The
-lane's constraints are the project's own, which select the mode from a
-variable and read the sign-off command's port budget procedures.
+driving cells, which the chip's own drivers replace. The constraints of
+the top and of the lane are written out resolved for each mode and keep
+the driving cells. Their port budgets count from the clock pin of one named
+register, so they need neither the mode variable nor the sign-off
+command's port budget procedures. The own check ``handoff-sdc`` reads each
+of them in a plain timing session with the kit's slow libraries and the
+netlist and lane view of the hand-off alone, and fails on any error or
+warning.
 
 The lane's views give its insertion from its ``clk`` pin. The table gives
 the mean arrival of the lane's own sign-off in run 20 and the clock tree

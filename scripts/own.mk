@@ -9,7 +9,7 @@
 
 OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xstate-top \
               flat-slow flat-fast channels eco-pins eco-lanes eco-channels eco-flat-slow \
-              eco-flat-fast eco-equiv
+              eco-flat-fast eco-equiv handoff-sdc
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -214,3 +214,37 @@ own-eco-equiv:
 	@grep -q '^EQUIVALENT' $(EQUIV_ECO_DIR)/equiv.out \
 	    && echo "check eco-equiv PASS revision netlist equal to the base's, registers paired, no input held" \
 	    || { echo "check eco-equiv FAIL no verdict in $(EQUIV_ECO_DIR)/equiv.out"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Hand-off constraints
+# ---------------------------------------------------------------------------
+
+# Each SDC file of the hand-off, in a plain session of its own with the kit's
+# slow libraries and the hand-off's netlist and lane view. The files found
+# there are read beside the expected ones.
+HANDOFF_SDC_EXPECTED = $(foreach mode,$(VIEW_MODES),$(addprefix $(HANDOFF)/, \
+                           fpu_lane/fpu_lane_$(mode).sdc base/drumlin_fpu_$(mode).sdc eco/drumlin_fpu_$(mode).sdc))
+HANDOFF_SDC_FILES    = $(sort $(HANDOFF_SDC_EXPECTED) $(wildcard $(HANDOFF)/*/*.sdc))
+HANDOFF_SDC_DIR      = $(OWN_DIR)/handoff-sdc
+
+own-handoff-sdc:
+	$(call own_require,$(HANDOFF_SDC_EXPECTED),handoff-sdc)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@clean=0; total=0; errors=0; warnings=0; \
+	for file in $(HANDOFF_SDC_FILES); do \
+	    folder=$$(dirname $$file); \
+	    top=drumlin_fpu; libs="$(SS_LIBS) $(HANDOFF)/fpu_lane/fpu_lane_slow.lib"; \
+	    if [ $$(basename $$folder) = fpu_lane ]; then top=fpu_lane; libs="$(SS_LIBS)"; fi; \
+	    log=$(HANDOFF_SDC_DIR)/$$(basename $$folder)_$$(basename $$file .sdc).log; \
+	    SDC_CHECK_FILE=$$file SDC_CHECK_LIBS="$$libs" SDC_CHECK_NETLIST=$$folder/$$top.v SDC_CHECK_TOP=$$top \
+	        $(OWN_TIMER) scripts/handoff_sdc.tcl > $$log 2>&1; \
+	    result=$$(grep '^sdc ' $$log | tail -n 1); \
+	    [ -n "$$result" ] || result="sdc 1 errors 0 warnings"; \
+	    set -- $$result; \
+	    total=$$((total + 1)); errors=$$((errors + $$2)); warnings=$$((warnings + $$4)); \
+	    [ $$2 -eq 0 ] && [ $$4 -eq 0 ] && clean=$$((clean + 1)); \
+	    echo "$$file: $$2 errors, $$4 warnings, see $$log"; \
+	done; \
+	verdict=$$([ $$clean -eq $$total ] && echo PASS || echo FAIL); \
+	echo "check handoff-sdc $$verdict $$clean of $$total hand-off SDC files read, $$errors errors, $$warnings warnings"; \
+	[ $$verdict = PASS ]
