@@ -43,7 +43,24 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 # Port drivers and loads
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Inputs are driven by a BUFx2. The layout and one flat timing run take
+# the data inputs as ideal instead (IDEAL_INPUTS), with no driving cell and
+# a 0 ps transition, which arrives earliest and so bounds hold for any
+# driver. The clock pins keep the BUFx2 in both, because the clock roots'
+# transition sets the skew between the register tree and the load return
+# branch.
+set ideal_inputs 0
+if {[info exists ::IDEAL_INPUTS]} {
+    set ideal_inputs $::IDEAL_INPUTS
+} elseif {[info exists ::env(IDEAL_INPUTS)]} {
+    set ideal_inputs $::env(IDEAL_INPUTS)
+}
+if {$ideal_inputs} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk apb_pclk}]
+    set_input_transition 0 [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # The cells' own 320 ps slew limit, set on the output ports as well, so that
@@ -65,9 +82,17 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside  [at_mean_arrival apb_pclk]
 
+# The layout takes the inputs' earliest arrival INPUT_HOLD_MARGIN ps ahead
+# of the budget's, as a hold margin for the routed wires of the input
+# paths alone. Sign-off and the flat timing runs leave it at 0.
+set ::top_input_hold_margin 0
+if {[info exists ::env(INPUT_HOLD_MARGIN)]} {
+    set ::top_input_hold_margin $::env(INPUT_HOLD_MARGIN)
+}
+
 proc top_budget {direction outside period share ports} {
     set_${direction}_delay {*}$outside -max [expr {round($share * $period)}] $ports
-    set_${direction}_delay {*}$outside -min 0 $ports
+    set_${direction}_delay {*}$outside -min [expr {$direction eq "input" ? -$::top_input_hold_margin : 0}] $ports
 }
 
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_presetn}]

@@ -36,6 +36,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 
+# The layout takes every input as ideal (no driving cell, 0 ps transition),
+# so that hold holds for any driver the chip puts on a pin. Sign-off and
+# the hand-off views keep the constraints' BUFx2.
+export IDEAL_INPUTS = 1
+
 # The flow drops SDC_FILE after synthesis. The hooks behind the clock tree
 # read the constraints again from here.
 export TOP_SDC_FILE = $(SDC_FILE)
@@ -91,9 +96,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_CONFIG_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_CONFIG_DIR)/cts_post.tcl
 
-# Hold is padded 15 ps past zero at FF, for the difference between the
-# router's estimates and extraction
+# Hold is padded 15 ps past zero at SS and FF, for the difference between
+# the router's estimates and extraction, and the input paths 15 ps more.
+# With ideal inputs and 15 ps, the load return inputs came out 1 ps short
+# at FF and 2.2 ps short at TT once routed, where the load return branch
+# clocks their registers late. A 25 ps margin everywhere closed them, but
+# put 231 more hold buffers into the foot of the store band, where the
+# chip-top revision's moved store wires then did not route.
 export HOLD_SLACK_MARGIN = 15
+export INPUT_HOLD_MARGIN = 15
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -183,7 +183,7 @@ proc bit_logic::output_chains {} {
 # The asynchronous resets are bounded to one period from the port, and
 # their input delay is counted from the mean clock arrival, which leaves
 # little for wire. The registers that a reset port drives, and any buffers
-# on the way, are moved to its pin.
+# on the way, are moved to its pin, where its port buffer is fixed.
 proc reset_synchronizers {ports} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -202,9 +202,11 @@ proc reset_synchronizers {ports} {
         }
         set inst   [$iterm getInst]
         set master [$inst getMaster]
-        $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}] \
-                          [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
-        incr moved
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+          $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}] \
+                            [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+          incr moved
+        }
         if {[regexp {^(BUF|INV)} [$master getName]]} {
           lappend nets [bit_logic::output_net $inst]
         }

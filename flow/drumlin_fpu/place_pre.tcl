@@ -14,40 +14,48 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # -----------------------------------------------------------------------------
 
 # The flow adds no port buffers (DONT_BUFFER_PORTS), because its own would
-# also stand on the clock ports. Sign-off wants a buffer at every port that
-# switches, and counts a register's data or scan pin as logic, so every
-# input that reaches a cell other than a buffer, an inverter or a lane gets
-# one at its pin, clocks aside, and so does every output driven by logic or
-# straight from a register. The load return ports used to reach their
-# registers through hold buffers, which served; with the load return
-# registers clocked early some have none. The repair steps remove buffers
-# that do not pay for themselves, so these are marked dont_touch.
+# also stand on the clock ports. Every input but the clocks gets one at its
+# pin, so that the chip's driver sees a short net whatever the input feeds.
+# Sign-off wants a buffer at every output that switches, and counts a
+# register's data or scan pin as logic, so every output driven by logic or
+# straight from a register gets one too, and so does an output other than
+# the store bus whose net also feeds the block. The repair steps remove
+# buffers that do not pay for themselves, so these are marked dont_touch.
 proc port_buffers {cell} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set buffered {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
       continue
     }
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set logic 0
+    set input  [expr {[$bterm getIoType] eq "INPUT"}]
+    set needed 0
+    if {!$input && ![string match st_* [$bterm getName]] && [llength [$net getITerms]] > 1} {
+      set needed 1
+    }
     foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+      if {$input} {
+        set needed [expr {$needed || [$iterm isInputSignal]}]
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [regexp {^(BUF|INV|TIE)} [$master getName]]} {
+      if {![$iterm isOutputSignal] || [$master isBlock] || [regexp {^(BUF|INV|TIE)} [$master getName]]} {
         continue
       }
-      set pin [[$iterm getMTerm] getName]
-      if {$input ? $pin ne "CLK" : (![$master isSequential] || $pin ni {D SI SE CLK})} {
-        set logic 1
+      if {![$master isSequential] || [[$iterm getMTerm] getName] ni {D SI SE CLK}} {
+        set needed 1
       }
     }
-    if {!$logic} {
+    if {!$needed} {
       continue
     }
 
@@ -71,3 +79,10 @@ port_buffers BUFx2_ASAP7_75t_R
 
 source [file join [file dirname [info script]] store_registers.tcl]
 source [file join [file dirname [info script]] row_fifos.tcl]
+
+# -----------------------------------------------------------------------------
+# Port buffers at their pins
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] pin_cells.tcl]
+pin_cells::fix_all

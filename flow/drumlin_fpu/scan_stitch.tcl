@@ -151,22 +151,18 @@ proc top_scan::output_net {block iterm name} {
   return $net
 }
 
-# A buffer beside an output pin, kept through the repairs
-proc top_scan::port_buffer {block net bterm} {
+# A buffer fixed at a scan port's pin and kept through the repairs, as the
+# other ports' buffers are
+proc top_scan::port_buffer {block bterm input output} {
   variable buffer_cell
-  set name  [string map {[ _ ] {}} [$bterm getName]]
-  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
-  set out   [odb::dbNet_create $block port_buffer_net_$name]
-  set core  [$block getCoreArea]
-  set box   [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [[$inst getMaster] getWidth]))}]
-  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [[$inst getMaster] getHeight]))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $out
+  variable spans
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
   $inst setDoNotTouch 1
-  return $out
+  pin_cells::fix $inst $bterm spans
+  [$bterm getNet] setDoNotTouch 1
 }
 
 proc top_scan::stitch {} {
@@ -215,7 +211,9 @@ proc top_scan::stitch {} {
       set flops [lindex $halves $row]
       set head  [take_nearest flops [$block findBTerm "scan_in\[$chain\]"]]
       set tail  [take_nearest flops [$block findBTerm "scan_out\[$chain\]"]]
-      attach [$head findITerm SI] [port_net $block "scan_in\[$chain\]"]
+      set input [odb::dbNet_create $block port_buffer_net_scan_in_$chain]
+      port_buffer $block [$block findBTerm "scan_in\[$chain\]"] [port_net $block "scan_in\[$chain\]"] $input
+      attach [$head findITerm SI] $input
       set link 0
       set net [output_net $block [$head findITerm QN] "scan_link_${chain}_[incr link]"]
 
@@ -256,11 +254,15 @@ proc top_scan::stitch {} {
         $output disconnect
         release $tied
       }
-      $output connect [port_buffer $block $net $output]
+      set pin_net [odb::dbNet_create $block port_buffer_net_[string map {[ _ ] {}} [$output getName]]]
+      $output connect $pin_net
+      port_buffer $block $output $net $pin_net
 
       utl::info FLW 7812 "Scan chain $chain: one top flop, [$lane getName], then [expr {[llength $order] + 1}] top flops."
     }
   }
 }
 
+source [file join [file dirname [info script]] pin_cells.tcl]
+set top_scan::spans [pin_cells::occupied [ord::get_db_block]]
 top_scan::stitch

@@ -220,10 +220,11 @@ proc store_registers::spare_targets {heads} {
   return $targets
 }
 
-# The port buffer of st_ready, targeted halfway between its pin and the
-# pin's revised place like the output registers. At the pin, the revised
-# pin was about 100 um from the buffer, and the path to the output buffer's
-# enables read 47 ps short at global route with the revised budgets.
+# st_ready's port buffer stays at its pin, and a relay buffer behind it is
+# targeted halfway between the pin and the pin's revised place, like the
+# output registers. With one buffer at the pin, the revised pin was about
+# 100 um from it, and the path to the output buffer's enables read 47 ps
+# short at global route with the revised budgets.
 proc store_registers::ready_target {port} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
@@ -237,12 +238,18 @@ proc store_registers::ready_target {port} {
   if {[llength $buffers] != 1} {
     utl::error FLW 7304 "$port reaches [llength $buffers] port buffers, not one."
   }
+  set port_buffer [lindex $buffers 0]
+  $port_buffer setDoNotTouch 0
+  set relay [insert_buffer -net [[[$port_buffer findITerm Y] getNet] getName] \
+    -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ready_relay -net_name ready_relay_net]
+  $port_buffer setDoNotTouch 1
+  set_dont_touch $relay
   set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  list [list [expr {$pin_y - ([$die yMax] - [$die yMin]) / 4}] [lindex $buffers 0]]
+  list [list [expr {$pin_y - ([$die yMax] - [$die yMin]) / 4}] [$block findInst [get_full_name $relay]]]
 }
 
 set heads [store_registers::targets]
 store_registers::place $heads "store output registers"
 store_registers::place [store_registers::spare_targets $heads] "spare data registers"
-store_registers::place [store_registers::ready_target st_ready] "st_ready port buffer"
+store_registers::place [store_registers::ready_target st_ready] "st_ready relay buffer"

@@ -33,7 +33,7 @@ TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl pins.tcl lanes.tcl pdn.tcl fastroute.tcl) \
                        $(TOP_PNR_SETTINGS)
 TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl scan_swap.tcl store_registers.tcl row_fifos.tcl \
-                         place_post.tcl scan_stitch.tcl place_def.tcl) flow/scan_twin.tcl
+                         pin_cells.tcl place_post.tcl scan_stitch.tcl place_def.tcl) flow/scan_twin.tcl
 TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl port_clock.tcl)
 TOP_GRT_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,grt_post.tcl)
 TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,route_post.tcl)
