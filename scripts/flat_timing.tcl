@@ -3,10 +3,15 @@
 # Flat timing and clock skew across both levels
 # ---------------------------------------------------------------------------
 
-# One corner a session: setup at the slow corner, hold at the fast one.
+# One corner a session: setup at the slow corner and hold at the fast one,
+# unless FLAT_DELAY names the check. FLAT_MODE selects the mode and
+# FLAT_IDEAL_INPUTS=1 takes the data inputs without a driving cell.
 set name       $::env(FLAT_CHECK)
 set corner     $::env(FLAT_CORNER)
-set check      [dict get {slow max fast min} $corner]
+set check      [dict get {slow max typical min fast min} $corner]
+if {[info exists ::env(FLAT_DELAY)]} {
+    set check $::env(FLAT_DELAY)
+}
 set skew_limit $::env(FLAT_SKEW_LIMIT)
 
 # ---------------------------------------------------------------------------
@@ -63,6 +68,12 @@ set bare_limit [expr {[sta::network_leaf_instance_count] / 100}]
 
 # Port budgets count from the mean clock arrival of the built tree
 set ::SIGNOFF_MODE func
+if {[info exists ::env(FLAT_MODE)]} {
+    set ::SIGNOFF_MODE $::env(FLAT_MODE)
+}
+if {[info exists ::env(FLAT_IDEAL_INPUTS)]} {
+    set ::IDEAL_INPUTS $::env(FLAT_IDEAL_INPUTS)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

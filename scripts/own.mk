@@ -8,8 +8,8 @@
 # a missing input fails its check.
 
 OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xstate-top \
-              flat-slow flat-fast channels eco-pins eco-lanes eco-channels eco-flat-slow \
-              eco-flat-fast eco-equiv handoff-sdc
+              flat-slow flat-fast flat-ideal channels eco-pins eco-lanes eco-channels eco-flat-slow \
+              eco-flat-fast eco-flat-ideal eco-equiv handoff-sdc
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -161,11 +161,11 @@ FLAT_SKEW_LIMIT   := 100
 # $(call own_flat,CHECK,CORNER,LIBS,TOP_OUT,LANE_SPEF,SDC,SPEF_CORNER)
 define own_flat
 	$(call own_require,$(FLAT_LANE_OUT)/layout/final.v $(4)/layout/final.v $(4)/parasitics/$(7).spef $(5),$(1))
-	FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" \
+	FLAT_CHECK=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" $(FLAT_OPTIONS) \
 	FLAT_NETLISTS="$(FLAT_LANE_OUT)/layout/final.v $(4)/layout/final.v" \
 	FLAT_TOP=drumlin_fpu FLAT_SPEF=$(4)/parasitics/$(7).spef FLAT_BLOCK=fpu_lane FLAT_BLOCK_SPEF=$(5) \
 	FLAT_SDC=$(6) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
-	FLAT_SOURCE="$(4)/layout/final.v with $(4)/parasitics/$(7).spef and $(5), $(6)" \
+	FLAT_SOURCE="$(4)/layout/final.v with $(4)/parasitics/$(7).spef and $(5), $(6)$(if $(FLAT_OPTIONS),$(COMMA) $(FLAT_OPTIONS))" \
 	    $(OWN_TIMER) scripts/flat_timing.tcl
 endef
 
@@ -174,6 +174,46 @@ own-flat-slow:
 
 own-flat-fast:
 	$(call own_flat,flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_FF),constraints/drumlin_fpu.sdc,FF)
+
+# Hold with ideal data inputs, no driving cell and a 0 ps transition, which
+# bounds every driver the chip can put on a pin, at each corner in both
+# modes. The check passes when all six runs pass.
+FLAT_IDEAL_CORNERS := slow:SS typical:TT fast:FF
+FLAT_LIBS_SS := $(SS_LIBS)
+FLAT_LIBS_TT := $(LANE_TT_LIBS)
+FLAT_LIBS_FF := $(LANE_FF_LIBS)
+
+# $(call own_flat_ideal,CHECK,TOP_OUT,SDC)
+define own_flat_ideal
+	@mkdir -p $(OWN_DIR)/$(1)
+	@passed=0; total=0; results=; \
+	for entry in $(FLAT_IDEAL_CORNERS); do \
+	    corner=$${entry%%:*}; spef=$${entry##*:}; \
+	    for mode in func shift; do \
+	        log=$(OWN_DIR)/$(1)/$$corner-$$mode.log; \
+	        $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-flat-run \
+	            FLAT_RUN_CHECK=$(1)-$$corner-$$mode FLAT_RUN_CORNER=$$corner FLAT_RUN_SPEF=$$spef \
+	            FLAT_RUN_MODE=$$mode FLAT_RUN_TOP_OUT=$(2) FLAT_RUN_SDC=$(3) > $$log 2>&1; \
+	        line=$$(grep '^check ' $$log | tail -n 1); \
+	        total=$$((total + 1)); \
+	        echo "$${line:-check $(1)-$$corner-$$mode FAIL no result, see $$log}"; \
+	        wns=$$(echo "$$line" | sed -n 's/.* hold WNS \([-0-9.]*\) ps.*/\1/p'); \
+	        results="$$results $$corner/$$mode $${wns:-none}"; \
+	        echo "$$line" | grep -q "^check [^ ]* PASS " && passed=$$((passed + 1)); \
+	    done; \
+	done; \
+	verdict=$$([ $$passed -eq $$total ] && echo PASS || echo FAIL); \
+	echo "check $(1) $$verdict $$passed of $$total runs, hold WNS in ps with ideal data inputs:$$results"; \
+	[ $$verdict = PASS ]
+endef
+
+COMMA := ,
+own-flat-run: FLAT_OPTIONS = FLAT_DELAY=min FLAT_MODE=$(FLAT_RUN_MODE) FLAT_IDEAL_INPUTS=1
+own-flat-run:
+	$(call own_flat,$(FLAT_RUN_CHECK),$(FLAT_RUN_CORNER),$(FLAT_LIBS_$(FLAT_RUN_SPEF)),$(FLAT_RUN_TOP_OUT),$(FLAT_LANE_OUT)/parasitics/$(FLAT_RUN_SPEF).spef,$(FLAT_RUN_SDC),$(FLAT_RUN_SPEF))
+
+own-flat-ideal:
+	$(call own_flat_ideal,flat-ideal,$(FLAT_TOP_OUT),constraints/drumlin_fpu.sdc)
 
 # ---------------------------------------------------------------------------
 # Chip-top revision
@@ -190,6 +230,9 @@ own-eco-flat-slow:
 
 own-eco-flat-fast:
 	$(call own_flat,eco-flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_ECO_OUT),$(FLAT_LANE_SPEF_FF),eco/drumlin_fpu_eco.sdc,FF)
+
+own-eco-flat-ideal:
+	$(call own_flat_ideal,eco-flat-ideal,$(FLAT_ECO_OUT),eco/drumlin_fpu_eco.sdc)
 
 own-eco-pins:
 	$(call own_require,$(BASE_DEF) $(ECO_DEF),eco-pins)
