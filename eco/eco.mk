@@ -72,3 +72,16 @@ equiv-eco: $(TOP_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
 	$(eco_equiv)
 
 .PHONY: equiv-eco
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Distance from each pin to the nearest cell on its net, in both revisions
+pin-distances: $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+	PIN_DB=$(TOP_RESULTS)/6_final.odb PIN_REPORT=$(TOP_WORK)/pin_distances.txt \
+	    $(PNR_RUN) scripts/pin_distances.tcl | grep '^largest'
+	PIN_DB=$(ECO_RESULTS)/6_final.odb PIN_REPORT=$(ECO_WORK)/pin_distances.txt \
+	    $(PNR_RUN) scripts/pin_distances.tcl | grep '^largest'
+
+.PHONY: pin-distances

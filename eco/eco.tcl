@@ -13,6 +13,56 @@
 namespace eval eco {
   variable prefix      st_
   variable hold_margin 15
+  variable changed     [dict create]
+  variable clock_nets  [dict create]
+}
+
+# Master, place and nets of every cell, to find what a repair changed
+proc eco::snapshot {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+# The nets of every cell added, removed, resized, moved or reconnected since
+# the snapshot, clock nets aside, are counted as changed by the revision
+proc eco::count_changed {block before step} {
+  variable changed
+  variable clock_nets
+  set after [snapshot $block]
+  set names [dict create]
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      foreach net [lindex $state 3] {
+        dict set names $net 1
+      }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      foreach net [lindex $state 3] {
+        dict set names $net 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $clock_nets $name]} {
+      continue
+    }
+    dict set changed $name 1
+    incr count
+  }
+  utl::info FLW 8004 "$step: $count nets changed, [dict size $changed] so far."
 }
 
 # ---------------------------------------------------------------------------
@@ -29,8 +79,12 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(ECO_BASE_DB)
 set block [ord::get_db_block]
 
+# The inputs' extra hold margin of the base's layout is left out: the
+# revision repairs only what its own changes cost, and with it the repair
+# put 640 hold buffers on input paths that the routed base already held.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
+set ::env(INPUT_HOLD_MARGIN) 0
 read_sdc $::env(ECO_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -93,15 +147,27 @@ foreach inst $clock_cells {
 }
 utl::info FLW 8001 "[llength $clock_cells] clock cells held."
 
+# Clock nets keep their wires
+set eco::clock_nets [dict create]
+foreach inst $clock_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set eco::clock_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach port {clk apb_pclk} {
+  dict set eco::clock_nets [[[$block findBTerm $port] getNet] getName] 1
+}
+
 # ---------------------------------------------------------------------------
 # Store pins
 # ---------------------------------------------------------------------------
 
 # Each store pin moves down by half the die height, rounded to whole tracks
 # of its layer, so the order and spacing stay and every pin stays on a
-# track. The wires of the nets on them go. Buffers and inverters that an
-# input's net reaches before its fixed port buffer stand at the old pin and
-# move with it.
+# track. The wires of the nets on them go. An input's port buffer, fixed at
+# the old pin, moves with it, and stops at the relay buffer behind it.
 remove_fillers
 global_route -start_incremental
 
@@ -129,11 +195,12 @@ foreach bterm [$block getBTerms] {
     set next NULL
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [$inst getPlacementStatus] ne "PLACED"
-          || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+          || ([$inst getPlacementStatus] ne "PLACED" && ![string match port_buffer* [$inst getName]])} {
         continue
       }
       lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
       $inst setLocation $x [expr {$y - $shift}]
       lappend moved_cells [$inst getName]
       set next [[$inst findITerm Y] getNet]
@@ -150,6 +217,7 @@ foreach net $moved_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  dict set eco::changed [$net getName] 1
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -172,6 +240,7 @@ foreach inst [$block getInsts] {
 # Cells of failing paths alone (ECO_REPAIR_OPTIONS): by default the repair
 # sized every cell for slack and area together, and resized 880 cells where
 # none failed.
+set before [eco::snapshot $block]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0 -sequence size,buffer {*}$::env(ECO_REPAIR_OPTIONS) -verbose
 repair_timing -hold -hold_margin $eco::hold_margin {*}$::env(ECO_REPAIR_OPTIONS) -verbose
@@ -188,23 +257,15 @@ foreach inst $held {
 # Detailed route, fill and results
 # ---------------------------------------------------------------------------
 
-# Every signal net is routed again and the clock nets keep their wires. In
-# a first trial, with the moved pins still off their tracks, the store nets
-# routed around the base's wires kept about 3,000 violations after seven
-# passes of the detailed router.
-set clock_nets [dict create]
-foreach inst $clock_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      dict set clock_nets [$iterm getNet] 1
-    }
-  }
-}
-foreach port {clk apb_pclk} {
-  dict set clock_nets [[$block findBTerm $port] getNet] 1
-}
+# Every signal net is routed again and the clock nets keep their wires.
+# The revision changes far fewer nets (FLW-8004), but routed alone around
+# the base's wires they did not close, because the moved store wires need
+# most of the vertical tracks at the foot of the store band, where the
+# base's own wires stand. Three attempts stopped with 1,283, 4,632 and
+# 2,722 violations there.
+eco::count_changed $block $before "Repair"
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets $net]} {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $eco::clock_nets [$net getName]]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
@@ -221,7 +282,9 @@ estimate_parasitics -global_routing
 foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
+set before [eco::snapshot $block]
 source [file join [file dirname [info script]] .. flow drumlin_fpu grt_post.tcl]
+eco::count_changed $block $before "Slew repair on global routes"
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -265,6 +328,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set before [eco::snapshot $block]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
@@ -274,6 +338,7 @@ foreach inst $port_drivers {
 }
 detailed_placement
 global_route -end_incremental
+eco::count_changed $block $before "Slew repair on extracted wires"
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -319,5 +384,6 @@ puts $handle "added $added"
 puts $handle "moved $moved"
 puts $handle "removed $removed"
 puts $handle "added_moved_removed [expr {$added + $moved + $removed}]"
+puts $handle "nets_changed [dict size $eco::changed]"
 close $handle
 utl::info FLW 8003 "Instances added $added, moved $moved, removed $removed."
