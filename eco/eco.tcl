@@ -10,9 +10,14 @@
 #   ECO_REPAIR_OPTIONS  options that keep the repairs to failing paths
 # and the flow's variables of the top (libraries, cells, layers).
 
+# Hold is repaired to just below 0 ps on the global-route estimates, since
+# at 0 the repair still pads the endpoints that meet hold narrowly. The
+# routed base holds every path that the revision keeps by 15 ps or more,
+# but with a 15 ps margin here the repair put 137 hold buffers on 101 such
+# endpoints, which took the setup slack of scan_in[6] from +65.8 to +8.3 ps.
 namespace eval eco {
   variable prefix      st_
-  variable hold_margin 15
+  variable hold_margin -0.1
   variable changed     [dict create]
   variable clock_nets  [dict create]
 }
