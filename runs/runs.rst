@@ -41,6 +41,11 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 20   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
 20   top          sign-off      +93.7       0          +2.2      \-         0     4,302
 20   revision     sign-off      +47.2       0          +9.3      \-         0     4,307
+21   top          GDS           +67.7       \-         +5.8      \-         0     \-
+22   revision     route         \-          \-         \-        \-         1,283 \-
+23   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+23   top          sign-off      +64.4       0          +10.1     \-         0     4,487
+23   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -57,6 +62,14 @@ make on run 18's base layout. Run 20 is the release run of every level
 and both revisions from a clean checkout of commit a2deeeb, with the
 figures of runs 18 and 19; its rows give the sign-off figures only, with
 the tops' hold at SS, the worst corner.
+
+Runs 21 and 22 are series of layouts in a working folder. Run 21's row
+gives the layout with the 25 ps hold margin and a port buffer on
+``apb_pready``, timed on the flow's parasitics, and its record gives the
+others. Run 22's row gives the fewest violations that any of its trials
+of routing only the revision's changed nets left. Run 23 is the sign-off
+of every level from a clean checkout of commit 865219d, with ``--record``,
+and its hold figures are at the worst corner.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.

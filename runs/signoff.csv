@@ -1,35 +1,35 @@
 name,figure,value
 drumlin_fpu,bench_fma_per_cycle,8
 drumlin_fpu,bench_thread1_fma_per_cycle,6.522
-drumlin_fpu,cell_area_um2,4302.02
+drumlin_fpu,cell_area_um2,4486.56
 drumlin_fpu,core_area_um2,77255.8
 drumlin_fpu,die_area_um2,77571.4
 drumlin_fpu,excepted_endpoints,148
 drumlin_fpu,exceptions,9
-drumlin_fpu,hold_slack_ns,0.002199
+drumlin_fpu,hold_slack_ns,0.01014
 drumlin_fpu,max_delays_ns,33.333
 drumlin_fpu,period_ns,1.111
-drumlin_fpu,power_mw,307.952
-drumlin_fpu,setup_slack_ns,0.093727
+drumlin_fpu,power_mw,308.545
+drumlin_fpu,setup_slack_ns,0.064412
 drumlin_fpu,synth_cells,17513
 drumlin_fpu,timed_endpoints,27972
-drumlin_fpu,wire_length_um,584417
+drumlin_fpu,wire_length_um,587453
 drumlin_fpu_eco,bench_fma_per_cycle,8
 drumlin_fpu_eco,bench_thread1_fma_per_cycle,6.522
-drumlin_fpu_eco,cell_area_um2,4307.19
+drumlin_fpu_eco,cell_area_um2,4489.49
 drumlin_fpu_eco,core_area_um2,77255.8
 drumlin_fpu_eco,die_area_um2,77571.4
-drumlin_fpu_eco,eco_instances,85
+drumlin_fpu_eco,eco_instances,40
 drumlin_fpu_eco,excepted_endpoints,148
 drumlin_fpu_eco,exceptions,9
-drumlin_fpu_eco,hold_slack_ns,0.009306
+drumlin_fpu_eco,hold_slack_ns,0.01045
 drumlin_fpu_eco,max_delays_ns,33.333
 drumlin_fpu_eco,period_ns,1.111
-drumlin_fpu_eco,power_mw,307.874
-drumlin_fpu_eco,setup_slack_ns,0.047237
-drumlin_fpu_eco,synth_cells,26637
+drumlin_fpu_eco,power_mw,308.404
+drumlin_fpu_eco,setup_slack_ns,0.054906
+drumlin_fpu_eco,synth_cells,29075
 drumlin_fpu_eco,timed_endpoints,27972
-drumlin_fpu_eco,wire_length_um,584077
+drumlin_fpu_eco,wire_length_um,589840
 fpu_lane,cell_area_um2,2553.29
 fpu_lane,core_area_um2,6296.9
 fpu_lane,die_area_um2,7001.17
