@@ -202,12 +202,13 @@ is not changed after run 18, so each stands as a known limit.
 ======= ======== ====================================== ====================================== ===========================================
 ID      Severity Failing case                           Fix                                    Covered by
 ======= ======== ====================================== ====================================== ===========================================
-DR-30   medium   Port buffers are placed, not fixed,    None in the base. The limits name a    Run 18 sign-off with the BUFx2 driver
-                 and 212 of 609 inputs reach their      BUFx2 driver for the ports, and the    (hold +2.2 ps); the integration notes,
-                 first cell more than 10 um from the    integration notes require it. Fixing   section 9
-                 pin (``port_buffer267`` 95.6 um).      each buffer at its pin is the cure
-                 With a BUFx4f driver ``ld_data[241]``  for a later revision.
-                 misses hold by 14.7 ps at SS.
+DR-30   medium   Port buffers are placed, not fixed,    Every input's port buffer is fixed at  Run 23 sign-off with the BUFx2, and the own
+                 and 212 of 609 inputs reach their      its pin before placement, with its pin checks flat-ideal and eco-flat-ideal (no
+                 first cell more than 10 um from the    net kept from the repairs, and the     driving cell, 0 ps transition, SS, TT and
+                 pin (``port_buffer267`` 95.6 um). With layout closes hold for ideal data      FF in both modes)
+                 a BUFx4f driver ``ld_data[241]``       inputs (specification, section 14.4).
+                 misses hold by 14.7 ps at SS.          The largest pin to cell distance of an
+                                                        input is 3.40 um.
 DR-31   low      Branch and tree share only the clock   None. A branch taken from a node of    Run 18 sign-off (hold passes); the worst
                  port, so no common path is credited:   the register tree would share more.    such hop was timed at 3.5 ps (SS)
                  the scan hop ``lane_valid[5]`` to
@@ -234,3 +235,162 @@ against the branch within 70 ps, hold and setup on every path class into
 and out of the branch in both modes, the delay cells' slew, the
 ``st_ready`` buffer (fixed 50.8 um below its pin, +105.2 ps), and the
 nets at the fanout bound.
+
+
+6 Review of the port cells and the revision's routing
+======================================================
+
+Two changes to the layout plan were reviewed the same way, the port cells
+fixed at their pins with ideal data inputs (specification, sections 14.4, 17
+and 18.2) and the revision's route of every signal net (section 18.3). Their
+cases were worked on the routed base of run 23 and on the revision built on
+it while the revision still repaired hold with a 15 ps margin (run 22),
+ahead of their sign-off. Each corner was timed in a session of its own at
+the top level, with the lanes' timing views and the parasitics that the
+flow extracted from each layout. The table lists the findings, and the
+fix column gives what was done about each.
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-36   medium   The ``BUFx2`` kept on the clock pins   Section 14.4 says that the BUFx2 on    Run 23 sign-off with the BUFx2 on the
+                 costs hold through pessimism, not      the clocks stands for this uncredited  clocks; open as a limit on the chip's clock
+                 skew. The timer credits no             delay, and the integration notes       drivers
+                 reconvergence at the ``clk`` port, so  (sections 3.2 and 9) require the clock
+                 the driver's delay counts early at     pins to be driven at least as strongly
+                 launch and late at capture, 6.5 ps     as by a ``BUFx2_ASAP7_75t_R``, while
+                 apart at SS. A 100 ps transition       the data inputs may have any driver.
+                 without a driving cell, near the 95 ps The layout is not changed.
+                 that the ``BUFx2`` gives, leaves the
+                 scan hop ``u_load.lane_valid[1]`` to
+                 ``u_load.lane_data[200]`` +8.6 ps at
+                 SS in place of +1.1 ps. A weaker chip
+                 driver widens the gap. With a
+                 ``HB1xp67`` (19.6 ps apart) the hop
+                 misses hold by 9.3 ps at SS, 4.4 ps at
+                 TT and 1.5 ps at FF, and by 9.7 ps at
+                 SS in the revision, where
+                 ``ld_data[244]`` misses by 1.4 ps. The
+                 integration notes allow any driver no
+                 harder than a ``BUFx2``.
+DR-37   medium   The revision repairs hold on           The revision repairs hold to just      Run 23 sign-off (setup and hold of the
+                 global-route estimates of every net,   below 0 ps on the estimates, which the revision at SS, TT and FF)
+                 not on the base's extracted wires. It  routed base's paths meet by 15 ps or
+                 added 137 hold buffers at 101          more (section 18.3). Reading the
+                 endpoints, each of which held by 15.6  base's extracted parasitics for the
+                 ps or more (median 38.7 ps) at SS and  nets it keeps would be the fuller
+                 FF in the routed base. Two of them     cure.
+                 take the setup of ``scan_in[6]`` from
+                 +65.8 to +8.3 ps at SS with the
+                 ``BUFx2``, the revision's worst. Three
+                 more on the path from ``st_ready`` to
+                 ``u_store.head_data[212]`` take its
+                 setup from +117.1 to +15.4 ps, now the
+                 worst of ``st_ready`` (+77.5 ps in the
+                 base).
+DR-38   low      The ideal data inputs also take the    None. Sign-off times setup with the    Run 23 sign-off (setup with the ``BUFx2``)
+                 driver out of setup, so the layout     BUFx2 on every input, and the layout's
+                 repairs input paths 5.5 to 8.7 ps too  setup margin covers the difference.
+                 optimistically at SS. In the base
+                 ``st_ready`` reads +86.2 ps against
+                 +77.5 ps with the ``BUFx2``. In the
+                 revision ``scan_in[6]`` reads +14.1 ps
+                 against +8.3 ps.
+DR-39   low      Ten moved store wires detour in the    Section 18.2 says that a few store     Run 23 sign-off (slew at the store pins)
+                 revision. ``st_data[350]`` runs 167.5  wires detour round the foot of the
+                 um, 94.8 um of it on M7 over the east  band, up to about three times their
+                 secondary lane, where its driver and   length, and that the slew repair on
+                 pin are 54.0 um apart. It passes its   extracted wires sizes their drivers.
+                 pin to about 7 um above the south edge
+                 and comes back north along the east
+                 edge. Its ``INVx4`` reads 276.5 ps of
+                 slew at SS against 320 ps, with 81.0
+                 ps of wire delay and +208.7 ps of
+                 slack. Section 18.2 says each wire
+                 keeps its length, 54.2 um in the base.
+                 The base has four such nets too,
+                 ``st_data[149]`` with 183.9 um and
+                 186.4 ps.
+DR-40   low      ``pin_cells::fix`` searches the 81 row Count whole rows, skip pieces farther  Open (every cell of run 23 within 3.40 um
+                 pieces nearest the pin, not 40 rows    in x than the reach, and stop with     of its pin, FLW-7712)
+                 each way. In the lane bands each row   FLW-7711 when the best site lies more
+                 has a west and an east piece, so the   than 10 um from the pin.
+                 search reaches 5.4 um up and down
+                 there, against 10.3 um in the north
+                 channel. If those sites are taken on
+                 the pin's side, the cell goes to the
+                 far channel's piece, which has room,
+                 and FLW-7711 does not fire.
+DR-41   low      ``apb_pready`` is the one output whose Feed the block's own load from ahead   Open (run 23, 25.69 um)
+                 cell is not fixed. ``port_buffer70``   of the buffer and fix the buffer at
+                 stands 25.69 um from the pin, and its  the pin, once the route along the
+                 27.0 um pin net also feeds the APB     lane's west edge is mended.
+                 block's ``_21890_``. That net is not
+                 kept from the repairs, and the chip's
+                 load on the pin is part of an internal
+                 path.
+DR-42   low      Section 14.4 says the load return      Section 14.4 names that gap as the     Specification, section 14.4
+                 registers are clocked 25 to 55 ps      difference of the early and late
+                 after the mean arrival, and section 15 derates over the clock paths.
+                 that their branch runs ahead of it. In
+                 the base the 514 load return port
+                 registers lie 15.9 ps ahead to 3.8 ps
+                 behind the mean at SS and 22.0 to 0.1
+                 ps ahead at FF. The 52.4 ps at SS and
+                 16.1 ps at FF that the hold check of
+                 ``ld_data[254]`` sees come from the
+                 early derate on the launch reference
+                 and the late derate on the capture.
+DR-43   low      The pin table of section 14.4 does not The table takes its figures and counts Run 23 (``make pin-distances``)
+                 match run 23's layouts. Its three pin  from the pin distance report of run
+                 groups hold 577, 46 and 578 pins       23's layouts.
+                 there, not 578, 47 and 579, since the
+                 579 store pins of section 18.2 include
+                 ``st_ready``. Its store row reads
+                 60.09 um (``st_data[146]``) in the
+                 base and 60.89 um in the revision, not
+                 60.74 um (``st_data[415]``).
+DR-44   low      Section 18.3 does not say that its     Section 18.3 names run 21's layouts as Run 22 (trials); run 23 sign-off (route of
+                 three trials were made on run 21's     the bases of the trials.               every net on the kept base)
+                 layouts with 15 and 25 ps hold
+                 margins, not on the base that is kept,
+                 nor that the route of every net on the
+                 25 ps base also stood at 5,708
+                 violations after nine rounds. On run
+                 23's base the revision changed 2,851
+                 nets, with 166 instances added, 63
+                 moved and none removed, and its route
+                 of every net left no net unrouted and
+                 no routing violation in its database.
+DR-45   low      Section 17 says every port reaches a   Section 17 says that the port cell     Specification, section 17; run 23 sign-off
+                 register beside its pin. In the base   stands at the pin and that a load
+                 208 of the 512 ``ld_data`` inputs      return register may lie up to about
+                 reach their register more than 20 um   140 um in, which the 40% budget
+                 from the pin, ``ld_data[139]`` 139.3   covers.
+                 um. The worst input hold path runs
+                 from the port buffer of
+                 ``ld_data[254]`` through a ``BUFx3``
+                 and 93.9 um of wire, 77.7 um of it on
+                 M2, to ``u_load.return_data[254]``.
+======= ======== ====================================== ====================================== ===========================================
+
+The review found these sound: the worst input hold path with ideal data
+inputs, ``ld_data[254]`` to ``u_load.return_data[254]``, at +14.1 ps (SS),
++14.2 ps (TT) and +15.9 ps (FF) in both modes, launched from a reference at
+454.8 ps and captured at 507.3 ps at SS, and the ideal driver as its
+earliest case, since transitions of 5 to 150 ps gave +15.7 to +52.0 ps at SS
+and eight driving cells +16.5 to +22.0 ps. The revision holds its inputs
+without the extra margin (``ld_data[244]`` at +11.9, +11.5 and +12.9 ps).
+Every one of the 577 input port cells is fixed on a site of its row, in the
+row's orientation and without overlap, within 0.61 um of its pin but for
+``st_ready``'s at 3.40 um (3.42 um at its revised pin). This holds at
+the corner pins ``ld_data[254]`` and ``ld_data[511]`` (0.52 and 0.50 um), at
+``scan_in[7]`` near the south-east corner and ``apb_pwdata[4]`` on the north
+edge (0.38 um each), all with pin wires under 0.5 um. The relay of
+``st_ready`` has 51.5 um of wire in the base and 52.1 um in the revision,
+the reset synchronizers stand within 2 um of their pins, and the port buffer
+of ``scan_in[5]`` drives a load 123 um away at 151 ps of slew at SS. The
+lowest store register's wire, ``st_data[510]``, is 53.2 um long for 53.4 um
+between driver and pin, with 80.7 ps of slew and +286.8 ps at SS. The
+layout's extra input margin and ideal inputs reach neither sign-off nor the
+hand-off views.

@@ -635,6 +635,63 @@ Utilization                        39.9%                 48.1%
 Cells and macros over whole core   48.9%                 55.8%
 ================================== ===================== =====================
 
+14.4 Port cells
+---------------
+
+Every input other than the two clocks enters the block through a
+``BUFx2_ASAP7_75t_R`` port buffer, and every output that is not part of the
+store bus leaves it through a buffer or inverter. Before global placement
+each of these cells is placed on the free sites nearest the centre of its
+pin, found from the pin's position in the database, and fixed there. The
+net between the pin and the cell is kept from the repairs, so no hold or
+slew buffer can lengthen it, and the hold delay of an input path is carried
+by the block's own cells behind the port buffer. The scan ports get the
+same buffers when the chains are stitched after global placement.
+
+``st_ready`` has its port buffer at its pin and a relay buffer behind it in
+the east channel, halfway between the pin and the pin's place in the
+chip-top revision (section 18.2). ``apb_pready`` also feeds the APB block's
+own logic, so its port buffer drives both and is left to the placer. The
+store bus outputs are the other exception: each is driven by a size-4
+inverter or buffer beside its store output register in the east channel,
+because those registers stand halfway between the pin's two places and
+must keep their wires short in both revisions. Their pin wires, up to
+about 60 um, are part of the timed path and repaired for slew.
+
+The layout is repaired with ideal data inputs, that is with no driving cell
+and a 0 ps transition, which give the earliest arrival of any driver. The
+constraints' ``BUFx2_ASAP7_75t_R`` driver is the one sign-off times, and a
+flat timing run of the routed layout with ideal data inputs must show no
+negative hold at SS, TT and FF in both modes. The clock pins keep the
+``BUFx2_ASAP7_75t_R`` in both. The timer credits no common path at the
+clock pins, so a clock driver's delay counts early at launch and late at
+capture, 6.5 ps apart at SS for the ``BUFx2``. A weaker clock driver
+widens that gap and a stronger one narrows it, so the clocks must be
+driven at least as strongly as by a ``BUFx2_ASAP7_75t_R``, while the data
+inputs may have any driver. Hold
+is repaired 15 ps past zero at SS and FF, as in the lane, and the input
+paths 15 ps more, since the load return inputs came out up to 24 ps below
+their global-route estimate once routed. Their hold checks see the
+capture 52 ps after the launch reference at SS, which is the difference of
+the early and late derates over the clock paths, not a late branch. The extra margin is an earlier
+minimum input delay in the layout's constraints alone; sign-off and the
+flat timing runs take the specification's budgets.
+
+The following table gives the distance from the centre of each pin to the
+centre of the nearest cell on its net in the routed base, measured on the
+layouts of run 23 and, for comparison, of release 1.0 (run 20).
+
+=========================== ====== ============================ ===========================
+Pins                        Count  Largest distance (run 23)    Release 1.0 (run 20)
+=========================== ====== ============================ ===========================
+Inputs other than clocks    577    3.40 um (``st_ready``),      126.8 um (``scan_in[5]``)
+                                   0.61 um for the others
+Outputs, store bus aside    46     25.69 um (``apb_pready``),   67.0 um (``cmp_thread``)
+                                   0.55 um for the others
+Store bus outputs           578    60.09 um (``st_data[146]``)  59.1 um (``st_data[169]``)
+Clock pins                  2      17.45 um (``apb_pclk``)      12.0 um (``apb_pclk``)
+=========================== ====== ============================ ===========================
+
 15 Clocks
 =========
 
@@ -709,13 +766,16 @@ other ports                       50%             522 ps
 
 The inside figures are after the 33 ps of uncertainty and before derate.
 
-Every port connects to a register beside its pin through a port buffer,
-except ``st_ready``, which must act in the cycle it arrives. It drives the output
-buffer's advance and the load enables of the roughly 580 store output
-registers through a buffer tree inside its budget, and only a registered
-copy returns store entries to the issue unit. Its port buffer stands in
-the east channel halfway between its pin and the pin's place after the
-chip-top revision, as the store output registers do. The scan ports of the
+Every port connects to its registers through a port cell fixed at the pin
+(section 14.4), and most registers stand beside their pins. The load
+return registers lie up to about 140 um in (``ld_data[139]`` 139.3 um in
+run 23), which the 40% budget covers. ``st_ready`` must act in the cycle
+it arrives. It drives the output buffer's advance and the load
+enables of the roughly 580 store output registers through a buffer tree
+inside its budget, and only a registered copy returns store entries to the
+issue unit. Behind its port buffer, a relay buffer stands in the east
+channel halfway between its pin and the pin's place after the chip-top
+revision, as the store output registers do. The scan ports of the
 primary-row chains are the other exception: their first and last top
 flip-flops lie in the north half of the die, up to about 110 um from their
 pins on the south edge, which the 50% budget covers. ``scan_en`` reaches
@@ -773,12 +833,15 @@ recover what the moved pins cost.
 order, on the same layer (M6) and at the same spacing. Their centres then
 run from 100.432 um down to 11.984 um above the south edge, in place of
 201.936 um down to 113.488 um. The ``cmp_`` pins stay below 10 um. Each
-store output register, and the port buffer of ``st_ready``, stands halfway
-between the pin's two places, so its wire keeps its length and turns from
-north to south. The repairs of the base put two inverters on ``st_ready``
-between its pin and its port buffer, beside the pin. They move down with
-the pin, because left in place they would add 100 um of wire to the
-``st_ready`` path and leave it about 5 ps of slack.
+store output register, and the relay buffer of ``st_ready``, stands
+halfway between the pin's two places, so its wire keeps about its length
+and turns from north to south. A few store wires detour round the foot of
+the store band in either revision, up to about three times their length
+(``st_data[350]`` 167.5 um for 54.0 um in the revision), and the slew
+repair on extracted wires sizes their drivers, so sign-off's slew check
+bounds them. The port buffer of ``st_ready``, fixed at its pin in the base,
+moves down with the pin and is placed again there, so that its pin net
+stays a few microns long.
 
 18.3 Start, frozen parts and changes
 ------------------------------------
@@ -787,14 +850,44 @@ The revision starts from the routed base database that make builds from the
 base's sources. The lanes' views and GDS are read unchanged and nothing of
 the lane is built again. No clock cell is added, moved or resized, which
 holds the register tree, the lane trunk, the load return branch and their
-delay cells (477 cells), and the clock nets keep their wires. The outline,
-the pin order along each edge and the logic stay as they are. Cells of
-failing paths may be sized and buffers added on the top's data paths. New,
-resized and moved cells are legalized with every other cell of the base
-held in place. Every signal net is then routed again, and the nets that
+delay cells (483 cells in run 23), and the clock nets keep their wires.
+The outline, the pin order along each edge and the logic stay as they
+are. Cells of failing paths may be sized and buffers added on the top's
+data paths. Hold is repaired to just below 0 ps on the global-route
+estimates, without the inputs' extra margin of the base's layout, because
+the routed base holds every path that the revision keeps by 15 ps or more.
+New, resized and moved cells are legalized with every other cell of the
+base held in place. Every signal net is then routed again, and the nets that
 detailed routing leaves in violation are routed once more, as in the base.
-In a first trial, with the pins still off their tracks, the store nets
-routed alone around the base's wires kept about 3,000 violations.
+
+The revision changes far fewer nets than it routes: the nets of the moved
+pins and those on the cells that the repairs add, size or move, 1,700 in
+run 23, against the 21,981 nets that the sign-off frozen check counts as
+routed again. Routing those alone around the base's wires was tried
+three times on the layouts of run 21 (with hold margins of 15 and 25 ps,
+not the base that is kept), and detailed routing did not close in any of
+them, as the following table shows. In each, the violations stood at the foot of the
+store band in the east channel (x from 360 to 400 um, y from 60 to 120 um).
+There the moved store wires run south from their registers to the revised
+pins, about 330 of them across one cut, and need most of the channel's
+770 vertical tracks, which the base's own wires of the band already hold.
+Only a route of every net can move those wires aside. A fourth trial, in
+which the base kept 45% of the vertical tracks of that part of the channel
+free at global routing, left the base itself 11.7 ps short of setup and
+12.9 ps short of hold at SS and still did not close the revision's route,
+so the base keeps its full capacity.
+
+================================== ============ ============= ==============
+Trial                              Nets routed  Detailed      Left in
+                                   again        route start   violation
+================================== ============ ============= ==============
+Changed nets, all nets globally    3,687        13,345        1,283
+Changed nets, touched nets         1,393        11,150        4,632
+globally
+Changed nets, all nets globally,   2,320        8,732         2,722
+moved store nets first, 30 min
+================================== ============ ============= ==============
+
 
 At most 1,500 top-level instances are added, moved or removed, counted by
 name against the base database. A moved instance has a new location or
