@@ -26,16 +26,8 @@ proc pin_cells::occupied {block} {
   return $spans
 }
 
-proc pin_cells::free {spans x_min x_max} {
-  foreach span $spans {
-    if {$x_min < [lindex $span 1] && [lindex $span 0] < $x_max} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Nearest free sites of one row to a point, as {distance x}, or {}
+# Nearest free sites of one row to a point, as {distance x}, or {}. The
+# store path's placement, sourced before, gives the span test.
 proc pin_cells::nearest_in_row {row spans width x} {
   set box  [$row getBBox]
   set step [$row getSpacing]
@@ -46,7 +38,8 @@ proc pin_cells::nearest_in_row {row spans width x} {
   set start [expr {[$box xMin] + (max(0, min($x - $width / 2, $last) - [$box xMin]) / $step) * $step}]
   for {set offset 0} {$start - $offset >= [$box xMin] || $start + $offset <= $last} {incr offset $step} {
     foreach site [list [expr {$start - $offset}] [expr {$start + $offset}]] {
-      if {$site >= [$box xMin] && $site <= $last && [free $spans $site [expr {$site + $width}]]} {
+      if {$site >= [$box xMin] && $site <= $last
+          && [store_registers::span_free $spans $site [expr {$site + $width}]]} {
         return [list [expr {abs($site + $width / 2 - $x)}] $site]
       }
     }
