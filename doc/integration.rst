@@ -36,7 +36,9 @@ Measured figures                 run 23                     run 23
 Run 23 is the sign-off run of release 1.1's layouts: ``make signoff`` with
 ``--record`` from a fresh clone of commit 865219d, which built the lane,
 the base and the revision, signed off all three, built the hand-off and
-ran the own checks. Every measured figure below is from run 23 and is for
+ran the own checks. Run 24, the release run of release 1.1 (``--release``
+from a fresh clone of commit 07d08fc), built the same layouts and gave the
+same figures. Every measured figure below is from run 23 and is for
 the base unless it says otherwise; the revision's figures are given where
 they differ from the base's. The lane's layout and figures are those of
 release 1.0 (runs 18 and 20). A figure from another run names it.

@@ -90,10 +90,18 @@ Revision nets routed again      17,945                 21,981 (1,700 changed)
 The base's setup slack fell from +93.7 to +64.4 ps. Its worst path is now
 ``scan_in[6]`` to the first flop of its chain, in func mode at the scan
 ports' 50% budget, where the fixed port buffer drives about 9 fF of wire
-and ten hold buffers follow, put in by the repairs of the clock tree and
-global route steps. Why that path needed so much hold delay was not
-traced: it held by 107.8 ps at FF once routed.
+and eight hold buffers follow (``hold10489`` to ``hold10493`` from the
+clock tree step's repair, ``hold13189`` to ``hold13191`` from the global
+route step's). A later reading of this run's base layout at FF, with its
+parasitics and the ``BUFx2`` driver, gives the cause of most of them: the
+chain's first flop, ``u_store.primary_row[0][243]``, is clocked at 306.7
+ps, 57.5 ps after the budget's reference register at 249.2 ps, so the path
+needs about 73 ps from the pin (with 8 ps of uncertainty and 8.4 ps of
+hold time) and about 103 ps with the layout's 30 ps of hold margin. The
+eight buffers give 138.8 ps, and the path holds by 86.1 ps in both modes.
+Why the repairs put in about 56 ps more than the margins ask was not
+traced.
 
 The run recorded the new figures of both tops in ``runs/signoff.csv`` and
-the lane's unchanged ones. The ``--release`` run of the commit that holds
-them has not been made.
+the lane's unchanged ones. The ``--release`` run of a commit that holds
+them is run 24 (commit 07d08fc), which gave the same figures and layouts.

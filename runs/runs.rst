@@ -46,6 +46,9 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 23   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
 23   top          sign-off      +64.4       0          +10.1     \-         0     4,487
 23   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
+24   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+24   top          sign-off      +64.4       0          +10.1     \-         0     4,487
+24   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -69,7 +72,9 @@ gives the layout with the 25 ps hold margin and a port buffer on
 others. Run 22's row gives the fewest violations that any of its trials
 of routing only the revision's changed nets left. Run 23 is the sign-off
 of every level from a clean checkout of commit 865219d, with ``--record``,
-and its hold figures are at the worst corner.
+and its hold figures are at the worst corner. Run 24 is the release run of
+release 1.1 from a clean checkout of commit 07d08fc, with ``--release``; its
+figures and layouts equal run 23's.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
