@@ -5,11 +5,37 @@
 
 include tools/tools.mk
 
-THREADS ?= 8
-BUILD   := build
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+# The 900 MHz grade is built in build/ with the files of release 1.1. The
+# 1.0 GHz grade takes its own constraints, settings and sign-off
+# configurations (names ending in _1000) and its own build folder, from
+# flow/grade_1000.mk. Each grade has its own pinned thread count.
+GRADES := 900 1000
+GRADE  ?= 900
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is one of $(GRADES))
+endif
+ifneq ($(GRADE),900)
+include flow/grade_$(GRADE).mk
+endif
+
+THREADS      ?= 8
+GRADE_BUILD  ?= build
+GRADE_SUFFIX ?=
+BUILD        := $(GRADE_BUILD)
+SIGNOFF_OUT  := build/signoff
+
+LANE_SDC     := constraints/fpu_lane$(GRADE_SUFFIX).sdc
+TOP_SDC      := constraints/drumlin_fpu$(GRADE_SUFFIX).sdc
+LANE_SIGNOFF := signoff/fpu_lane$(GRADE_SUFFIX).toml
+TOP_SIGNOFF  := signoff/drumlin_fpu$(GRADE_SUFFIX).toml
+ECO_SIGNOFF  := signoff/drumlin_fpu$(GRADE_SUFFIX)_eco.toml
 
 .PHONY: FORCE synth-lane floorplan-lane place-lane check-floorplan-lane \
-        image-lane early-lane synth-top cts-lane grt-lane route-lane final-lane \
+        image-lane early-lane synth-top cts-lane grt-lane route-lane final-lane paths-lane \
         views-lane
 
 # ---------------------------------------------------------------------------
@@ -18,7 +44,7 @@ BUILD   := build
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
-VTS          := RVT LVT
+VTS          ?= RVT LVT
 
 # SS corner. The standard cells come first for their units (ps, fF), and the
 # register-file macro last.
@@ -81,17 +107,17 @@ define synthesize
 endef
 
 $(SYNTH_DIR)/fpu_lane/inputs.sha256: FORCE
-	$(call hash_inputs,$(LANE_RTL) constraints/fpu_lane.sdc tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
+	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
 
 $(SYNTH_DIR)/fpu_lane/fpu_lane.v: $(SYNTH_DIR)/fpu_lane/inputs.sha256
-	$(call synthesize,fpu_lane,$(LANE_RTL),constraints/fpu_lane.sdc,)
+	$(call synthesize,fpu_lane,$(LANE_RTL),$(LANE_SDC),)
 
 $(SYNTH_DIR)/drumlin_fpu/inputs.sha256: FORCE
-	$(call hash_inputs,$(TOP_RTL) constraints/drumlin_fpu.sdc tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
+	$(call hash_inputs,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(SS_LIBS) $(SYNTH_DONT_USE))
 
 # The lanes are hardened apart and stay black boxes here
 $(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v: $(SYNTH_DIR)/drumlin_fpu/inputs.sha256
-	$(call synthesize,drumlin_fpu,$(TOP_RTL),constraints/drumlin_fpu.sdc,fpu_lane)
+	$(call synthesize,drumlin_fpu,$(TOP_RTL),$(TOP_SDC),fpu_lane)
 
 # Sign-off reads the lane's netlist beside its layout
 $(BUILD)/fpu_lane/synth.v: $(SYNTH_DIR)/fpu_lane/fpu_lane.v
@@ -106,16 +132,18 @@ synth-top:  $(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v
 # ---------------------------------------------------------------------------
 
 LANE_FLOW_DIR := flow/fpu_lane
+LANE_CONFIG   := $(LANE_FLOW_DIR)/config$(GRADE_SUFFIX).mk
+LANE_CONFIGS  := $(sort $(LANE_FLOW_DIR)/config.mk $(LANE_CONFIG))
 LANE_WORK     := $(CURDIR)/$(BUILD)/fpu_lane
 LANE_RESULTS  := $(LANE_WORK)/results/asap7/fpu_lane/base
-LANE_FLOW      = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(LANE_FLOW_DIR)/config.mk \
+LANE_FLOW      = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) \
                  WORK_HOME=$(LANE_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
                  CTS_ARGS='$(LANE_CTS_ARGS)'
 
 # Clock skew bound of the lane's tree, in ps. Sign-off holds the registers
 # on port paths to within 5% of the period (55 ps) of the mean arrival, and
 # the bound leaves the rest to the macros and to routing.
-LANE_MAX_SKEW := 30
+LANE_MAX_SKEW ?= 30
 LANE_CTS_ARGS := $(PNR_CTS_ARGS) $(LANE_MAX_SKEW)
 
 LANE_FLOORPLAN_HOOKS := $(addprefix $(LANE_FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl) flow/scan_twin.tcl
@@ -126,38 +154,38 @@ LANE_FINAL_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,final_report.tcl report_la
 
 # Floorplan: outline, pins, scan flops, macros, taps and power grid
 $(LANE_WORK)/floorplan.sha256: $(SYNTH_DIR)/fpu_lane/fpu_lane.v FORCE
-	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/config.mk $(LANE_FLOORPLAN_HOOKS),$(FLOW_DONT_USE))
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_CONFIGS) $(LANE_FLOORPLAN_HOOKS),$(FLOW_DONT_USE))
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_WORK)/floorplan.sha256
 	@mkdir -p $(LANE_RESULTS)
 	cp $(SYNTH_DIR)/fpu_lane/fpu_lane.v $(LANE_RESULTS)/1_2_yosys.v
-	cp constraints/fpu_lane.sdc $(LANE_RESULTS)/1_2_yosys.sdc
+	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
 	$(LANE_FLOW) do-1_synth do-floorplan
 
 # Placement: global placement, chain stitching, pins, repair and legalization
 $(LANE_WORK)/place.sha256: $(LANE_WORK)/floorplan.sha256 FORCE
-	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk $(LANE_PLACE_HOOKS),)
+	$(call hash_inputs,$< $(LANE_CONFIGS) $(LANE_PLACE_HOOKS),)
 
 $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.def &: $(LANE_WORK)/place.sha256 $(LANE_RESULTS)/2_floorplan.odb
 	$(LANE_FLOW) do-place
 
 # Clock tree, macro clocks on the register tree, and repair at both corners
 $(LANE_WORK)/cts.sha256: $(LANE_WORK)/place.sha256 FORCE
-	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/config.mk $(LANE_CTS_HOOKS),$(LANE_CTS_ARGS))
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_CONFIGS) $(LANE_CTS_HOOKS),$(LANE_CTS_ARGS))
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_WORK)/cts.sha256 $(LANE_RESULTS)/3_place.odb
 	$(LANE_FLOW) do-cts
 
 # Global route with repair
 $(LANE_WORK)/grt.sha256: $(LANE_WORK)/cts.sha256 FORCE
-	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk $(LANE_GRT_HOOKS),)
+	$(call hash_inputs,$< $(LANE_CONFIGS) $(LANE_GRT_HOOKS),)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_WORK)/grt.sha256 $(LANE_RESULTS)/4_cts.odb
 	$(LANE_FLOW) do-5_1_grt
 
 # Detailed route and fill cells
 $(LANE_WORK)/route.sha256: $(LANE_WORK)/grt.sha256 FORCE
-	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk,)
+	$(call hash_inputs,$< $(LANE_CONFIGS),)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_WORK)/route.sha256 $(LANE_RESULTS)/5_1_grt.odb
 	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -165,7 +193,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_WORK)/route.sha256 $(LANE_RESULTS)/5_1_grt.o
 # Extraction, final reports, DEF, netlist and GDS. The register-file macros
 # are black boxes in the GDS.
 $(LANE_WORK)/finish.sha256: $(LANE_WORK)/route.sha256 FORCE
-	$(call hash_inputs,$< $(LANE_FLOW_DIR)/config.mk $(LANE_FINAL_HOOKS),)
+	$(call hash_inputs,$< $(LANE_CONFIGS) $(LANE_FINAL_HOOKS),)
 
 $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.v \
 $(LANE_RESULTS)/6_final.spef &: $(LANE_WORK)/finish.sha256 $(LANE_RESULTS)/5_route.odb
@@ -200,13 +228,13 @@ define lane_view
 	@mkdir -p $(LANE_VIEWS)
 	LANE_VIEW=1 LANE_VIEW_CORNER=$(1) LANE_VIEW_LIBS="$(2)" LANE_VIEW_DIR=$(LANE_VIEWS) \
 	LANE_VIEW_DB=$(LANE_RESULTS)/6_final.odb LANE_VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
-	LANE_VIEW_SDC=$(CURDIR)/constraints/fpu_lane.sdc $(3) \
+	LANE_VIEW_SDC=$(CURDIR)/$(LANE_SDC) $(3) \
 	    $(PNR_RUN) $(LANE_FLOW_DIR)/views.tcl > $(LANE_VIEWS)/views_$(1).log 2>&1 \
 	    || { tail -n 30 $(LANE_VIEWS)/views_$(1).log; exit 1; }
 endef
 
 $(LANE_WORK)/views.sha256: $(LANE_WORK)/finish.sha256 FORCE
-	$(call hash_inputs,$< constraints/fpu_lane.sdc $(LANE_FLOW_DIR)/views.tcl,$(SS_LIBS) $(LANE_FF_LIBS) $(LANE_TT_LIBS))
+	$(call hash_inputs,$< $(LANE_SDC) $(LANE_FLOW_DIR)/views.tcl,$(SS_LIBS) $(LANE_FF_LIBS) $(LANE_TT_LIBS))
 
 $(LANE_VIEWS)/fpu_lane_slow.lib $(LANE_VIEWS)/fpu_lane.lef &: $(LANE_WORK)/views.sha256 $(LANE_RESULTS)/6_final.odb
 	$(call lane_view,slow,$(SS_LIBS),LANE_VIEW_LEF=$(LANE_VIEWS)/fpu_lane.lef)
@@ -236,9 +264,25 @@ $(LANE_WORK)/fpu_lane_route.png: $(LANE_WORK)/final.def scripts/layout_image.tcl
 
 image-lane: $(LANE_WORK)/fpu_lane_place.png $(LANE_WORK)/fpu_lane_route.png
 
+# The worst setup paths of a stage's database at SS (PATHS_STAGE: 3_place,
+# 4_cts, 5_1_grt or 6_final, which is read with its extraction)
+PATHS_STAGE ?= 6_final
+PATHS_COUNT ?= 20
+
+# $(call worst_paths,RESULTS,LIBS,SDC,REPORT)
+define worst_paths
+	PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DB=$(1)/$(PATHS_STAGE).odb PATHS_LIBS="$(2)" PATHS_SDC=$(3) \
+	PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(1)/6_final.spef) PATHS_REPORT=$(4) \
+	PATHS_COUNT=$(PATHS_COUNT) $(PNR_RUN) scripts/worst_paths.tcl > $(4).log 2>&1 || { tail -n 20 $(4).log; exit 1; }
+	head -n $$(($(PATHS_COUNT) + 2)) $(4)
+endef
+
+paths-lane:
+	$(call worst_paths,$(LANE_RESULTS),$(SS_LIBS),$(LANE_SDC),$(LANE_WORK)/paths_$(PATHS_STAGE).txt)
+
 # Constraints and taps of the placed lane, ahead of routing
 early-lane: $(LANE_RESULTS)/3_place.def
-	signoff run signoff/fpu_lane.toml --early $<
+	signoff run $(LANE_SIGNOFF) --early $<
 include flow/drumlin_fpu/top.mk
 include eco/eco.mk
 include scripts/ci.mk
@@ -277,17 +321,31 @@ include scripts/own.mk
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 
-# Rebuilds both levels and the chip-top revision to GDS, then runs the
-# sign-off command on the lane, the top and the revision, one after the
-# other, builds the hand-off and runs the own checks. After a change that
-# moves the recorded figures, SIGNOFF_OPTIONS=--record renews
-# runs/signoff.csv, which is then committed.
+# Rebuilds both levels and the chip-top revision of each grade to GDS, then
+# runs the sign-off command on the lane, the top and the revision, builds
+# the hand-off and runs the own checks. The grades build side by side, each
+# at its own thread count, and write their logs to build/. The sign-off
+# command runs one configuration at a time, because each run reads most of
+# the machine and renews its rows of runs/signoff.csv. After a change that
+# moves the recorded figures, SIGNOFF_OPTIONS=--record renews that file,
+# which is then committed.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_RUN     := flock build/signoff.lock signoff run
 
-signoff: final-lane views-lane final-top final-eco
-	signoff run signoff/fpu_lane.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	signoff run signoff/drumlin_fpu.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
-	signoff run signoff/drumlin_fpu_eco.toml -j $(THREADS) $(SIGNOFF_OPTIONS)
+signoff:
+	@mkdir -p build
+	@echo "900 MHz grade in build/signoff_900.log, 1.0 GHz grade in build/signoff_1000.log"
+	@$(MAKE) --no-print-directory grade-signoff GRADE=900 THREADS=8 > build/signoff_900.log 2>&1 & slow=$$!; \
+	$(MAKE) --no-print-directory grade-signoff GRADE=1000 THREADS=7 > build/signoff_1000.log 2>&1; fast=$$?; \
+	wait $$slow; slow=$$?; \
+	for grade in 900 1000; do echo "---- build/signoff_$$grade.log, last lines"; tail -n 30 build/signoff_$$grade.log; done; \
+	echo "900 MHz grade exit status $$slow, 1.0 GHz grade exit status $$fast"; \
+	test $$slow -eq 0 && test $$fast -eq 0
+
+grade-signoff: final-lane views-lane final-top final-eco
+	$(SIGNOFF_RUN) $(LANE_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(SIGNOFF_RUN) $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	$(SIGNOFF_RUN) $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory own-checks
 
@@ -302,7 +360,7 @@ signoff: final-lane views-lane final-top final-eco
 # is a copy of the one extraction, named for its corner as the timing views
 # are. The folder is built afresh, so that no file of an earlier hand-off
 # stays in it.
-HANDOFF      := $(BUILD)/handoff
+HANDOFF      := build/handoff$(GRADE_SUFFIX)
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
 VIEW_LIBS_slow    = $(SS_LIBS) $(LANE_VIEWS)/fpu_lane_slow.lib
@@ -339,13 +397,13 @@ handoff: final-lane views-lane final-top final-eco
 	cp $(LANE_VIEWS)/fpu_lane.lef $(LANE_VIEWS)/fpu_lane_*.lib $(HANDOFF)/fpu_lane/
 	for mode in $(VIEW_MODES); do \
 	    LANE_MODE=$$mode LANE_MODE_LIBS="$(SS_LIBS)" LANE_MODE_DB=$(LANE_RESULTS)/6_final.odb \
-	    LANE_MODE_SPEF=$(LANE_RESULTS)/6_final.spef LANE_MODE_SDC=$(CURDIR)/constraints/fpu_lane.sdc \
+	    LANE_MODE_SPEF=$(LANE_RESULTS)/6_final.spef LANE_MODE_SDC=$(CURDIR)/$(LANE_SDC) \
 	    LANE_MODE_OUT=$(abspath $(HANDOFF))/fpu_lane/fpu_lane_$$mode.sdc \
 	        $(PNR_RUN) $(LANE_FLOW_DIR)/modes.tcl > $(HANDOFF)/fpu_lane/modes_$$mode.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF)/fpu_lane/modes_$$mode.log; exit 1; }; \
 	done
-	$(call top_handoff,$(TOP_RESULTS),$(TOP_WORK),constraints/drumlin_fpu.sdc,$(HANDOFF)/base)
-	$(call top_handoff,$(ECO_RESULTS),$(ECO_WORK),eco/drumlin_fpu_eco.sdc,$(HANDOFF)/eco)
+	$(call top_handoff,$(TOP_RESULTS),$(TOP_WORK),$(TOP_SDC),$(HANDOFF)/base)
+	$(call top_handoff,$(ECO_RESULTS),$(ECO_WORK),$(ECO_SDC),$(HANDOFF)/eco)
 	find $(HANDOFF) -type f | sort > $(HANDOFF)/contents.txt
 
-.PHONY: signoff handoff doc-images cases
+.PHONY: signoff grade-signoff handoff doc-images cases

@@ -10,22 +10,23 @@
 .PHONY: eco-top final-eco image-eco
 
 ECO_DIR     := eco
+ECO_SDC     := $(ECO_DIR)/drumlin_fpu$(GRADE_SUFFIX)_eco.sdc
 ECO_WORK    := $(CURDIR)/$(BUILD)/drumlin_fpu_eco
 ECO_RESULTS := $(ECO_WORK)/results/asap7/drumlin_fpu/base
 
-ECO_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
+ECO_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
            WORK_HOME=$(ECO_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
            LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) LANE_GDS=$(LANE_WORK)/final.gds
 
 # Moved pins, repairs, routing and fill on the base's database
 $(ECO_WORK)/eco.sha256: $(TOP_WORK)/finish.sha256 FORCE
-	$(call hash_inputs,$< $(ECO_DIR)/eco.tcl $(ECO_DIR)/drumlin_fpu_eco.sdc constraints/drumlin_fpu.sdc \
+	$(call hash_inputs,$< $(ECO_DIR)/eco.tcl $(ECO_SDC) $(TOP_SDC) \
 	    $(TOP_FLOW_DIR)/route_post.tcl $(TOP_FLOW_DIR)/grt_post.tcl,$(PNR_ECO_REPAIR_OPTIONS))
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_WORK)/eco.sha256 $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/drumlin_fpu/base
 	ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) \
-	ECO_SDC=$(CURDIR)/$(ECO_DIR)/drumlin_fpu_eco.sdc ECO_REPORT=$(ECO_WORK)/instances.txt \
+	ECO_SDC=$(CURDIR)/$(ECO_SDC) ECO_REPORT=$(ECO_WORK)/instances.txt \
 	ECO_REPAIR_OPTIONS='$(PNR_ECO_REPAIR_OPTIONS)' \
 	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 

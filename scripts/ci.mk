@@ -11,7 +11,7 @@ CI_DIR := $(BUILD)/ci
 CI_STEPS := signoff placed equiv early floorplan
 
 .PHONY: ci ci-signoff ci-signoff-lane ci-signoff-top ci-signoff-eco ci-placed ci-equiv \
-        ci-early ci-early-lane ci-early-top ci-floorplan \
+        ci-early ci-early-lane ci-early-top ci-early-grades ci-signoff-grades ci-floorplan \
         check-placed-lane equiv-lane
 
 # ---------------------------------------------------------------------------
@@ -71,7 +71,7 @@ ci-step-%:
 # Sign-off exits 0 on PASS, OPEN (every failure pending) and PARTIAL, and 1
 # or 2 on FAIL and ERROR. A run passes only when the exit status is 0 and
 # the last line is one of those three verdicts.
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_JOBS   ?= $(THREADS)
 
 # $(call ci_signoff,CONFIG,OPTIONS,NAME)
@@ -79,34 +79,43 @@ ci_signoff = signoff run $(1) $(2) --out $(BUILD)/signoff/$(3) > $(CI_DIR)/$(3).
              status=$$?; cat $(CI_DIR)/$(3).out; \
              test $$status -eq 0 && tail -n 1 $(CI_DIR)/$(3).out | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 
-ci-signoff: ci-signoff-lane ci-signoff-top ci-signoff-eco
+ci-signoff: ci-signoff-lane ci-signoff-top ci-signoff-eco ci-signoff-grades
+
+# The 1.0 GHz grade shares the RTL and benches, so its configurations get
+# their lock and design checks
+ci-signoff-grades:
+	$(MAKE) --no-print-directory GRADE=1000 CI_SIGNOFF_CHECKS=lock,design \
+	    ci-signoff-lane ci-signoff-top ci-signoff-eco
 
 ci-signoff-lane:
 	@mkdir -p $(CI_DIR)
-	$(call ci_signoff,signoff/fpu_lane.toml,--only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_lane)
+	$(call ci_signoff,$(LANE_SIGNOFF),--only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_lane)
 
 ci-signoff-top:
 	@mkdir -p $(CI_DIR)
-	$(call ci_signoff,signoff/drumlin_fpu.toml,--only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_top)
+	$(call ci_signoff,$(TOP_SIGNOFF),--only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_top)
 
 # The revision's configuration: its lock and design checks
 CI_ECO_CHECKS := lock,design
 
 ci-signoff-eco:
 	@mkdir -p $(CI_DIR)
-	$(call ci_signoff,signoff/drumlin_fpu_eco.toml,--only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_eco)
+	$(call ci_signoff,$(ECO_SIGNOFF),--only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_eco)
 
 # Constraints and taps ahead of routing, on the placed lane and on the
 # synthesized top
-ci-early: ci-early-lane ci-early-top
+ci-early: ci-early-lane ci-early-top ci-early-grades
+
+ci-early-grades:
+	$(MAKE) --no-print-directory GRADE=1000 ci-early-lane ci-early-top
 
 ci-early-lane: $(LANE_RESULTS)/3_place.def
 	@mkdir -p $(CI_DIR)
-	$(call ci_signoff,signoff/fpu_lane.toml,--early $< -j $(THREADS),ci_lane_early)
+	$(call ci_signoff,$(LANE_SIGNOFF),--early $< -j $(THREADS),ci_lane_early)
 
 ci-early-top: synth-top
 	@mkdir -p $(CI_DIR)
-	$(call ci_signoff,signoff/drumlin_fpu.toml,--early $(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v -j $(THREADS),ci_top_early)
+	$(call ci_signoff,$(TOP_SIGNOFF),--early $(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v -j $(THREADS),ci_top_early)
 
 # ---------------------------------------------------------------------------
 # Placed lane

@@ -152,8 +152,8 @@ own-xstate-top: $(OWN_MODELS)
 
 # Netlists and parasitics as sign-off exports and extracts them, so that the
 # names match. Setup is timed at the slow corner and hold at the fast one.
-FLAT_LANE_OUT     := $(BUILD)/signoff/fpu_lane
-FLAT_TOP_OUT      := $(BUILD)/signoff/drumlin_fpu
+FLAT_LANE_OUT     := $(SIGNOFF_OUT)/fpu_lane$(GRADE_SUFFIX)
+FLAT_TOP_OUT      := $(SIGNOFF_OUT)/drumlin_fpu$(GRADE_SUFFIX)
 FLAT_LANE_SPEF_SS ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
 FLAT_LANE_SPEF_FF ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
 FLAT_SKEW_LIMIT   := 100
@@ -170,10 +170,10 @@ define own_flat
 endef
 
 own-flat-slow:
-	$(call own_flat,flat-slow,slow,$(SS_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_SS),constraints/drumlin_fpu.sdc,SS)
+	$(call own_flat,flat-slow,slow,$(SS_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_SS),$(TOP_SDC),SS)
 
 own-flat-fast:
-	$(call own_flat,flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_FF),constraints/drumlin_fpu.sdc,FF)
+	$(call own_flat,flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_FF),$(TOP_SDC),FF)
 
 # Hold with ideal data inputs, no driving cell and a 0 ps transition, which
 # bounds every driver the chip can put on a pin, at each corner in both
@@ -213,7 +213,7 @@ own-flat-run:
 	$(call own_flat,$(FLAT_RUN_CHECK),$(FLAT_RUN_CORNER),$(FLAT_LIBS_$(FLAT_RUN_SPEF)),$(FLAT_RUN_TOP_OUT),$(FLAT_LANE_OUT)/parasitics/$(FLAT_RUN_SPEF).spef,$(FLAT_RUN_SDC),$(FLAT_RUN_SPEF))
 
 own-flat-ideal:
-	$(call own_flat_ideal,flat-ideal,$(FLAT_TOP_OUT),constraints/drumlin_fpu.sdc)
+	$(call own_flat_ideal,flat-ideal,$(FLAT_TOP_OUT),$(TOP_SDC))
 
 # ---------------------------------------------------------------------------
 # Chip-top revision
@@ -221,18 +221,18 @@ own-flat-ideal:
 
 # Timing across both levels at the revised budgets, the store pins and the
 # lanes against the base, the channels, and the equivalence with the base
-FLAT_ECO_OUT := $(BUILD)/signoff/drumlin_fpu_eco
+FLAT_ECO_OUT := $(SIGNOFF_OUT)/drumlin_fpu$(GRADE_SUFFIX)_eco
 ECO_DEF      := $(BUILD)/drumlin_fpu_eco/final.def
 BASE_DEF     := $(BUILD)/drumlin_fpu/final.def
 
 own-eco-flat-slow:
-	$(call own_flat,eco-flat-slow,slow,$(SS_LIBS),$(FLAT_ECO_OUT),$(FLAT_LANE_SPEF_SS),eco/drumlin_fpu_eco.sdc,SS)
+	$(call own_flat,eco-flat-slow,slow,$(SS_LIBS),$(FLAT_ECO_OUT),$(FLAT_LANE_SPEF_SS),$(ECO_SDC),SS)
 
 own-eco-flat-fast:
-	$(call own_flat,eco-flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_ECO_OUT),$(FLAT_LANE_SPEF_FF),eco/drumlin_fpu_eco.sdc,FF)
+	$(call own_flat,eco-flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_ECO_OUT),$(FLAT_LANE_SPEF_FF),$(ECO_SDC),FF)
 
 own-eco-flat-ideal:
-	$(call own_flat_ideal,eco-flat-ideal,$(FLAT_ECO_OUT),eco/drumlin_fpu_eco.sdc)
+	$(call own_flat_ideal,eco-flat-ideal,$(FLAT_ECO_OUT),$(ECO_SDC))
 
 own-eco-pins:
 	$(call own_require,$(BASE_DEF) $(ECO_DEF),eco-pins)

@@ -1,13 +1,7 @@
 # ---------------------------------------------------------------------------
 # drumlin_fpu.common.toml
-# Sign-off settings of both revisions of the top
+# Sign-off settings of both revisions of the top in both grades
 # ---------------------------------------------------------------------------
-
-[[macro]]
-name  = "fpu_lane"
-lef   = "build/fpu_lane/views/fpu_lane.lef"
-gds   = "build/fpu_lane/final.gds"
-lib   = { slow = "build/fpu_lane/views/fpu_lane_slow.lib", typical = "build/fpu_lane/views/fpu_lane_typical.lib", fast = "build/fpu_lane/views/fpu_lane_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

@@ -3,7 +3,8 @@
 # Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include = ["signoff/drumlin_fpu.limits.toml", "signoff/drumlin_fpu.common.toml"]
+include = ["signoff/drumlin_fpu.limits.toml", "signoff/drumlin_fpu.common.toml",
+           "signoff/fpu_lane.macro.toml"]
 design  = "design.json"
 
 [files]

@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 include = ["signoff/drumlin_fpu_eco.limits.toml", "signoff/drumlin_fpu.limits.toml",
-           "signoff/drumlin_fpu.common.toml"]
+           "signoff/drumlin_fpu.common.toml", "signoff/fpu_lane.macro.toml"]
 name    = "drumlin_fpu_eco"
 design  = "design.json"
 

@@ -6,9 +6,11 @@
 # Included by the Makefile after its lane targets, whose variables it uses.
 
 .PHONY: floorplan-top place-top cts-top grt-top route-top final-top check-channels \
-        image-top congestion-top
+        image-top congestion-top paths-top
 
 TOP_FLOW_DIR := flow/drumlin_fpu
+TOP_CONFIG   := $(TOP_FLOW_DIR)/config$(GRADE_SUFFIX).mk
+TOP_CONFIGS  := $(sort $(TOP_FLOW_DIR)/config.mk $(TOP_CONFIG))
 TOP_WORK     := $(CURDIR)/$(BUILD)/drumlin_fpu
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/drumlin_fpu/base
 TOP_SYNTH    := $(SYNTH_DIR)/drumlin_fpu/drumlin_fpu.v
@@ -21,10 +23,10 @@ LANE_ABSTRACT_DIR ?= $(LANE_VIEWS)
 # bound leaves the rest to the lane trunk's balance and to routing. Leaf
 # clusters are kept small, because the registers sit in long, narrow
 # channels, where a wide cluster had 160 ps edges at its far end.
-TOP_MAX_SKEW := 40
+TOP_MAX_SKEW ?= 40
 TOP_CTS_ARGS := $(PNR_CTS_ARGS) $(TOP_MAX_SKEW) -sink_clustering_max_diameter 30 -sink_clustering_size 20
 
-TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/config.mk \
+TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
            WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
            TOP_NETLIST=$(abspath $(TOP_SYNTH)) LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) \
            LANE_GDS=$(LANE_WORK)/final.gds POST_FLOORPLAN_TCL=$(CURDIR)/$(TOP_PNR_SETTINGS) \
@@ -45,18 +47,18 @@ TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,final_pre.tcl layer_rc.tcl p
 
 # Floorplan: die from the lane outline, pins, lanes, taps and power grid
 $(TOP_WORK)/floorplan.sha256: $(TOP_SYNTH) FORCE
-	$(call hash_inputs,$< constraints/drumlin_fpu.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_FLOORPLAN_HOOKS) \
+	$(call hash_inputs,$< $(TOP_SDC) $(TOP_CONFIGS) $(TOP_FLOORPLAN_HOOKS) \
 	    $(addprefix $(LANE_ABSTRACT_DIR)/,fpu_lane.lef fpu_lane_slow.lib fpu_lane_fast.lib),$(FLOW_DONT_USE))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.sha256
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH) $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/drumlin_fpu.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 
 # Placement: store registers, global placement, repair and legalization
 $(TOP_WORK)/place.sha256: $(TOP_WORK)/floorplan.sha256 FORCE
-	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_PLACE_HOOKS),)
+	$(call hash_inputs,$< $(TOP_CONFIGS) $(TOP_PLACE_HOOKS),)
 
 $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def &: $(TOP_WORK)/place.sha256 $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place
@@ -70,7 +72,7 @@ place-top:     $(TOP_RESULTS)/3_place.def
 
 # Register tree, lane trunk, latency balance and repair at both corners
 $(TOP_WORK)/cts.sha256: $(TOP_WORK)/place.sha256 FORCE
-	$(call hash_inputs,$< constraints/drumlin_fpu.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_CTS_HOOKS) \
+	$(call hash_inputs,$< $(TOP_SDC) $(TOP_CONFIGS) $(TOP_CTS_HOOKS) \
 	    $(TOP_FLOW_DIR)/geometry.tcl,$(TOP_CTS_ARGS) $(PNR_TOP_SETUP_MOVES))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.sha256 $(TOP_RESULTS)/3_place.odb
@@ -78,21 +80,21 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.sha256 $(TOP_RESULTS)/3_place.odb
 
 # Global route with repair
 $(TOP_WORK)/grt.sha256: $(TOP_WORK)/cts.sha256 FORCE
-	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_GRT_HOOKS),)
+	$(call hash_inputs,$< $(TOP_CONFIGS) $(TOP_GRT_HOOKS),)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.sha256 $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-5_1_grt
 
 # Detailed route and fill cells
 $(TOP_WORK)/route.sha256: $(TOP_WORK)/grt.sha256 FORCE
-	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_ROUTE_HOOKS),)
+	$(call hash_inputs,$< $(TOP_CONFIGS) $(TOP_ROUTE_HOOKS),)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.sha256 $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Extraction, final reports, DEF and netlist
 $(TOP_WORK)/finish.sha256: $(TOP_WORK)/route.sha256 FORCE
-	$(call hash_inputs,$< $(TOP_FLOW_DIR)/config.mk $(TOP_FINAL_HOOKS),)
+	$(call hash_inputs,$< $(TOP_CONFIGS) $(TOP_FINAL_HOOKS),)
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
 $(TOP_RESULTS)/6_final.spef &: $(TOP_WORK)/finish.sha256 $(TOP_RESULTS)/5_route.odb
@@ -132,6 +134,9 @@ $(TOP_WORK)/drumlin_fpu_route.png: $(TOP_WORK)/final.def scripts/layout_image.tc
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(TOP_WORK)/layout_image_route.log 2>&1
 
 image-top: $(TOP_WORK)/drumlin_fpu_place.png
+
+paths-top:
+	$(call worst_paths,$(TOP_RESULTS),$(SS_LIBS) $(abspath $(LANE_ABSTRACT_DIR))/fpu_lane_slow.lib,$(TOP_SDC),$(TOP_WORK)/paths_$(PATHS_STAGE).txt)
 
 # Channel utilization and a global route of the placed top
 congestion-top: $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,13 @@
+# ---------------------------------------------------------------------------
+# config_1000.mk
+# Lane layout settings of the 1.0 GHz grade
+# ---------------------------------------------------------------------------
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export VERILOG_FILES = $(REPO_DIR)/build/1000/synth/fpu_lane/fpu_lane.v
+export SDC_FILE      = $(REPO_DIR)/constraints/fpu_lane_1000.sdc
