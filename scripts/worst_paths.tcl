@@ -17,16 +17,6 @@ read_db $::env(PATHS_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# The clock is taken as built once the database holds a tree
-set tree [expr {[llength [get_cells -quiet -hier clkbuf*]] + [llength [get_cells -quiet -hier cts_*]] > 0}]
-if {$tree} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(PATHS_SDC)
-if {$tree} {
-    set_propagated_clock [all_clocks]
-}
-
 if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
     read_spef $::env(PATHS_SPEF)
     set source "extracted $::env(PATHS_SPEF)"
@@ -36,6 +26,18 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
 } else {
     estimate_parasitics -placement
     set source "placement estimate"
+}
+
+# The constraints come after the parasitics, so that the port budgets'
+# reference register is chosen on the same wires as the paths. The clock is
+# taken as built once the database holds a tree.
+set tree [expr {[llength [get_cells -quiet -hier clkbuf*]] + [llength [get_cells -quiet -hier cts_*]] > 0}]
+if {$tree} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(PATHS_SDC)
+if {$tree} {
+    set_propagated_clock [all_clocks]
 }
 
 # ---------------------------------------------------------------------------

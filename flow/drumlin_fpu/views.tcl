@@ -15,6 +15,10 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 
+# The parasitics come first, so that the budgets' reference register is
+# chosen on the routed clock arrivals
+read_spef $::env(VIEW_SPEF)
+
 # The chip's own timing gives the ports their drivers, so a timing model
 # leaves out the SDC's driving cells; counted, they would add about 25 ps to
 # every arc from an input. The written constraints keep them.
@@ -30,7 +34,6 @@ if {$corner ne "none"} {
   rename set_driving_cell_kept set_driving_cell
 }
 
-read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(VIEW_SDC_OUT)]} {
