@@ -57,13 +57,12 @@ SS_LIBS := $(foreach vt,$(VTS), \
            $(LIB_DIR)/fakeregfile_64x64.lib
 
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) \
         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 # The platform's congestion list, flops without a scan twin, falling-edge
 # flops and clock gates. The layout may size scan flops (SDFH*).
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* ICG*
+FLOW_DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* ICG* $(GRADE_DONT_USE))
 
 # Synthesis maps every plain flop to DFFHQNx1, whose scan twin SDFHx1
 # replaces it after the floorplan.
@@ -146,11 +145,11 @@ LANE_FLOW      = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) \
 LANE_MAX_SKEW ?= 30
 LANE_CTS_ARGS := $(PNR_CTS_ARGS) $(LANE_MAX_SKEW)
 
-LANE_FLOORPLAN_HOOKS := $(addprefix $(LANE_FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl) flow/scan_twin.tcl
-LANE_PLACE_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,scan_stitch.tcl place_def.tcl)
-LANE_CTS_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,cts_pre.tcl cts_post.tcl report_lane.tcl)
-LANE_GRT_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,grt_post.tcl report_lane.tcl)
-LANE_FINAL_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,final_report.tcl report_lane.tcl)
+LANE_FLOORPLAN_HOOKS := $(addprefix $(LANE_FLOW_DIR)/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl) flow/scan_twin.tcl $(GRADE_LANE_FLOORPLAN_HOOKS)
+LANE_PLACE_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,scan_stitch.tcl place_def.tcl) $(GRADE_LANE_PLACE_HOOKS)
+LANE_CTS_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,cts_pre.tcl cts_post.tcl report_lane.tcl) $(GRADE_LANE_CTS_HOOKS)
+LANE_GRT_HOOKS       := $(addprefix $(LANE_FLOW_DIR)/,grt_post.tcl report_lane.tcl) $(GRADE_LANE_GRT_HOOKS)
+LANE_FINAL_HOOKS     := $(addprefix $(LANE_FLOW_DIR)/,final_report.tcl report_lane.tcl) $(GRADE_LANE_FINAL_HOOKS)
 
 # Floorplan: outline, pins, scan flops, macros, taps and power grid
 $(LANE_WORK)/floorplan.sha256: $(SYNTH_DIR)/fpu_lane/fpu_lane.v FORCE

@@ -11,3 +11,13 @@ GRADE_SUFFIX := _1000
 
 # Seven threads, so that both grades build side by side on fifteen cores
 THREADS ?= 7
+
+# Hook scripts of the grade's own, by level and stage
+GRADE_TOP_GRT_HOOKS := flow/drumlin_fpu/grt_post_1000.tcl
+
+# SLVT cells are read with the others, so that timing sees those the layout
+# assigns by name, and are kept from synthesis and the repairs
+VTS            := RVT LVT SLVT
+GRADE_DONT_USE := *_ASAP7_75t_SL
+
+GRADE_TOP_PLACE_HOOKS := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl

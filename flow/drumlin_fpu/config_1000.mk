@@ -14,3 +14,20 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 # ---------------------------------------------------------------------------
 
 export SDC_FILE = $(REPO_DIR)/constraints/drumlin_fpu_1000.sdc
+
+# SLVT cells are read too, for the cells that the layout assigns by name
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_TCL = $(TOP_CONFIG_DIR)/place_pre_1000.tcl
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Setup alone is repaired at global route (grt_post_1000.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_CONFIG_DIR)/grt_post_1000.tcl

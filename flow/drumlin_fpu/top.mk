@@ -33,13 +33,13 @@ TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
            SETUP_MOVE_SEQUENCE=$(PNR_TOP_SETUP_MOVES)
 
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl pins.tcl lanes.tcl pdn.tcl fastroute.tcl) \
-                       $(TOP_PNR_SETTINGS)
+                       $(TOP_PNR_SETTINGS) $(GRADE_TOP_FLOORPLAN_HOOKS)
 TOP_PLACE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,place_pre.tcl scan_swap.tcl store_registers.tcl row_fifos.tcl \
-                         pin_cells.tcl place_post.tcl scan_stitch.tcl place_def.tcl) flow/scan_twin.tcl
-TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl port_clock.tcl)
-TOP_GRT_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,grt_post.tcl)
-TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,route_post.tcl)
-TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,final_pre.tcl layer_rc.tcl port_drivers.tcl)
+                         pin_cells.tcl place_post.tcl scan_stitch.tcl place_def.tcl) flow/scan_twin.tcl $(GRADE_TOP_PLACE_HOOKS)
+TOP_CTS_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,cts_pre.tcl cts_post.tcl port_clock.tcl) $(GRADE_TOP_CTS_HOOKS)
+TOP_GRT_HOOKS       := $(addprefix $(TOP_FLOW_DIR)/,grt_post.tcl) $(GRADE_TOP_GRT_HOOKS)
+TOP_ROUTE_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,route_post.tcl) $(GRADE_TOP_ROUTE_HOOKS)
+TOP_FINAL_HOOKS     := $(addprefix $(TOP_FLOW_DIR)/,final_pre.tcl layer_rc.tcl port_drivers.tcl) $(GRADE_TOP_FINAL_HOOKS)
 
 # ---------------------------------------------------------------------------
 # Floorplan and placement
