@@ -106,8 +106,10 @@ ci-signoff-eco:
 # synthesized top
 ci-early: ci-early-lane ci-early-top ci-early-grades
 
+# One job: the flow's stages of a level must not run side by side, and the
+# grade's lane is first placed here
 ci-early-grades:
-	$(MAKE) --no-print-directory GRADE=1000 ci-early-lane ci-early-top
+	$(MAKE) --no-print-directory -j1 GRADE=1000 ci-early-lane ci-early-top
 
 ci-early-lane: $(LANE_RESULTS)/3_place.def
 	@mkdir -p $(CI_DIR)
