@@ -30,7 +30,7 @@ TOP_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
            WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' \
            TOP_NETLIST=$(abspath $(TOP_SYNTH)) LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) \
            LANE_GDS=$(LANE_WORK)/final.gds POST_FLOORPLAN_TCL=$(CURDIR)/$(TOP_PNR_SETTINGS) \
-           SETUP_MOVE_SEQUENCE=$(PNR_TOP_SETUP_MOVES)
+           SETUP_MOVE_SEQUENCE=$(PNR_TOP_SETUP_MOVES) $(if $(GRADE_FILL_CELLS),FILL_CELLS='$(GRADE_FILL_CELLS)')
 
 TOP_FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW_DIR)/,geometry.tcl floorplan.tcl pins.tcl lanes.tcl pdn.tcl fastroute.tcl) \
                        $(TOP_PNR_SETTINGS) $(GRADE_TOP_FLOORPLAN_HOOKS)
@@ -87,7 +87,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.sha256 $(TOP_RESULTS)/4_cts.odb
 
 # Detailed route and fill cells
 $(TOP_WORK)/route.sha256: $(TOP_WORK)/grt.sha256 FORCE
-	$(call hash_inputs,$< $(TOP_CONFIGS) $(TOP_ROUTE_HOOKS),)
+	$(call hash_inputs,$< $(TOP_CONFIGS) $(TOP_ROUTE_HOOKS),$(GRADE_FILL_CELLS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.sha256 $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
