@@ -16,13 +16,12 @@ ECO_RESULTS := $(ECO_WORK)/results/asap7/drumlin_fpu/base
 
 ECO_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
            WORK_HOME=$(ECO_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-           LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) LANE_GDS=$(LANE_WORK)/final.gds \
-           $(if $(GRADE_FILL_CELLS),FILL_CELLS='$(GRADE_FILL_CELLS)')
+           LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) LANE_GDS=$(LANE_WORK)/final.gds
 
 # Moved pins, repairs, routing and fill on the base's database
 $(ECO_WORK)/eco.sha256: $(TOP_WORK)/finish.sha256 FORCE
 	$(call hash_inputs,$< $(ECO_DIR)/eco.tcl $(ECO_SDC) $(TOP_SDC) \
-	    $(TOP_FLOW_DIR)/route_post.tcl $(TOP_FLOW_DIR)/grt_post.tcl,$(PNR_ECO_REPAIR_OPTIONS)$(if $(GRADE_FILL_CELLS), $(GRADE_FILL_CELLS)))
+	    $(TOP_FLOW_DIR)/route_post.tcl $(TOP_FLOW_DIR)/grt_post.tcl,$(PNR_ECO_REPAIR_OPTIONS))
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_WORK)/eco.sha256 $(TOP_RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/drumlin_fpu/base

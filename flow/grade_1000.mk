@@ -22,9 +22,10 @@ GRADE_DONT_USE := *_ASAP7_75t_SL
 
 GRADE_TOP_PLACE_HOOKS := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl
 
-# Fill and decap cells in RVT and LVT alone. The platform adds the fill
-# cells of every threshold voltage read, and the revision's fill had put
-# three SLVT decap cells beside st_ready's port buffer.
+# The platform adds the fill cells of every threshold voltage read. The
+# base fills with RVT and LVT cells alone. The revision keeps the
+# platform's list, since beside the moved SLVT port buffer of st_ready the
+# router's filler placement needs SLVT fillers (DPL-0050 without them).
 GRADE_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
                         DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ \
                         DECAPx10_ASAP7_75t_))
