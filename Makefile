@@ -322,14 +322,12 @@ include scripts/own.mk
 
 # Rebuilds both levels and the chip-top revision of each grade to GDS, then
 # runs the sign-off command on the lane, the top and the revision, builds
-# the hand-off and runs the own checks. The grades build side by side, each
-# at its own thread count, and write their logs to build/. The sign-off
-# command runs one configuration at a time, because each run reads most of
-# the machine and renews its rows of runs/signoff.csv. After a change that
-# moves the recorded figures, SIGNOFF_OPTIONS=--record renews that file,
-# which is then committed.
+# the hand-off and runs the own checks. The grades run side by side, each
+# at its own thread count, and write their logs to build/. After a change
+# that moves the recorded figures, SIGNOFF_OPTIONS=--record renews
+# runs/signoff.csv, which is then committed. The sign-off command locks
+# that file while it writes its rows.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_RUN     := flock build/signoff.lock signoff run
 
 signoff:
 	@mkdir -p build
@@ -342,9 +340,9 @@ signoff:
 	test $$slow -eq 0 && test $$fast -eq 0
 
 grade-signoff: final-lane views-lane final-top final-eco
-	$(SIGNOFF_RUN) $(LANE_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(SIGNOFF_RUN) $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(SIGNOFF_RUN) $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(LANE_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory own-checks
 
