@@ -394,3 +394,109 @@ lowest store register's wire, ``st_data[510]``, is 53.2 um long for 53.4 um
 between driver and pin, with 80.7 ps of slew and +286.8 ps at SS. The
 layout's extra input margin and ideal inputs reach neither sign-off nor the
 hand-off views.
+
+5 Review of the 1.0 GHz grade
+=============================
+
+5.1 The grade's plan
+--------------------
+
+The plan of the 1.0 GHz grade (specification, section 19) was reviewed
+before any of it was built. The table lists the findings, what was done
+and the run that covers each.
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-G1   high     An RTL or shared-script change made    The 900 MHz grade is frozen at         Run 26: the 900 MHz stamps hash as at
+                 for 1.0 GHz rebuilds the 900 MHz       release 1.1. The 1.0 GHz grade's       release 1.1. Open: the release run of
+                 lanes, clock tree and base, so the     settings stand in files of its own,    both grades, in which the 900 MHz lane,
+                 900 MHz revision no longer stands on   and an RTL change would be a patch     base and revision DEF files must equal
+                 the base that the chip top holds.      applied to a copy for the 1.0 GHz      run 24's
+                 Against release 1.1's base it changes  build alone (none was needed).
+                 all 8 lanes, the clock cells and about
+                 29,000 top instances, while its own
+                 frozen check still passes.
+DR-G2   medium   The lock check makes a configuration   ``drumlin_fpu_1000_eco.toml``          Run 26: each 1.0 GHz configuration
+                 include the locked limits of its own   includes the 1.0 GHz limits, every     reports ``period_ns`` 1 against its goal
+                 name only. A 1.0 GHz revision          1.0 GHz configuration has a goal of    of at most 1.0
+                 configuration copied from the 900 MHz  ``period_ns`` at most 1.0, and the
+                 one includes the 900 MHz limits and    grade has constraints of its own.
+                 sources the 1,111 ps SDC, and every
+                 check passes at the wrong period.
+DR-G3   medium   The design descriptions and the top's  Each 1.0 GHz configuration has its    Run 26: power and drop of the 1.0 GHz
+                 common configuration carry the 900     own design description at 1.000 ns     top above the 900 MHz figures, and its
+                 MHz clock and lane views. The 1.0 GHz  and its own lane macro entry, with     levels check reading the 1.0 GHz lane's
+                 grade then reports 308.6 mW and 1.46%  the lef, gds, lib and report of the    run
+                 drop where about 340 mW and 1.6% are   1.0 GHz lane.
+                 expected, and its levels check and
+                 merge read the 900 MHz lane.
+DR-G4   low      The hold excess on ``scan_in[6]`` was  Figures corrected. The excess is       Runs 25 and 26: the path's buffers and
+                 stated as 138.8 ps of buffers against  traced in section 19.4 of the          slack, and the top's hold buffers, in
+                 about 103 ps needed. 103 ps is the     specification.                         each grade
+                 whole path's need, of which the port
+                 buffer and wire give about 20 ps, so
+                 the buffers needed about 83 ps. At
+                 1.0 GHz the path would fall from
+                 +64.4 ps to about +9 ps.
+======= ======== ====================================== ====================================== ===========================================
+
+5.2 The grade's closure plan
+----------------------------
+
+The closure plan (specification, section 19) was reviewed once, on the
+grade's built lane, base and revision, by working five cases with extracted
+parasitics: the worst lane path at SS, the worst flat path across the lane
+boundary, the revision's worst store output at 52%, a hold path at FF
+through the SLVT cells, and the SLVT share of each level. These held: the
+lane meets alone by +22.8 ps with no SLVT cell, every crossing of the lane
+boundary meets by 150 ps or more, the revision's worst store output
+(``st_valid``) meets by +75.1 ps, hold from ``st_ready`` through the SLVT
+cells is +52.3 ps or more at FF in both revisions and with either driver,
+and the SLVT share is 0 in the lane and 2 cells at the top. The budget
+arithmetic of section 19.1 is right. The table lists the findings.
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-G5   high     Global route still padded hold: the    The buffers that the setup repair      Run 26: FLW-7731 names 242 buffers taken
+                 setup repair there added 242 hold      adds at global route are taken out     out; top hold buffers 2,488 -> 2,246
+                 buffers (it repairs hold again on its  again (section 19.4).
+                 own once the tree has skew on
+                 purpose). Each sat on a path with 24
+                 to 104 ps of routed hold slack;
+                 ``hold11238`` took 38.9 ps of the
+                 top's worst setup path.
+DR-G6   high     The own flat setup check failed at SS  With the global-route buffers gone,    Run 26: own checks ``flat-slow`` and
+                 by 14.0 ps on the base and 16.2 ps on  ``st_ready``'s worst path gains 38 ps  ``eco-flat-slow``
+                 the revision, all from ``st_ready``,   at the top. Section 19.2 states both
+                 which met by +15.0 ps alone. The flat  references, and the flat checks keep
+                 reference register is chosen among     the stricter one.
+                 the lanes' registers too and lies
+                 29.1 ps later.
+DR-G7   medium   Section 19.2 put the store registers   Cause restated as the clock-path       Specification, section 19.2
+                 60 to 70 ps before the mean. They are  derate.
+                 5 to 12 ps after it; the 61 ps on the
+                 path is the 5% derate over both clock
+                 paths.
+DR-G8   medium   ``st_ready``'s enable tree carried     Taken out with DR-G5. Section 19.3     Run 26: the top's worst ``st_ready`` path
+                 five hold buffers, three from global   no longer counts them.                 has no hold buffer
+                 route, at +52.3 ps of hold against a
+                 30 ps aim.
+DR-G9   low      Section 19.4 quoted release 1.1's      The grade's figure quoted: within      Specification, section 19.4
+                 22 ps reference offset and 31 ps of    3 ps.
+                 lateness for this grade, which has 0
+                 to 3 ps and 8 to 16 ps.
+DR-G10  low      Section 19.3 counted about 20,000      Count corrected. The base fills with   Run 26: own check ``vt-top``; the
+                 top cells (26,145), and the            RVT and LVT cells. The revision's      revision's fill
+                 revision's fill put three SLVT decap   fill needs SLVT fillers beside the
+                 cells beside the moved port buffer,    moved buffer (DPL-0050 without them),
+                 which ``vt-top`` cannot see.           which section 19.3 states. Its port
+                                                        buffer is placed, not fixed, after
+                                                        the pin move, as in the 900 MHz
+                                                        grade (open).
+DR-G11  low      Section 19.1's inside figures leave    Section 19.1 names both and gives the  Specification, section 19.1
+                 out the capture register's setup time  measured room.
+                 and the clock-path derate: on
+                 ``st_ready`` 453.2 ps remain, not 547.
+======= ======== ====================================== ====================================== ===========================================

@@ -33,6 +33,13 @@ Hand-off folder                  ``build/handoff/base``     ``build/handoff/eco`
 Measured figures                 run 23                     run 23
 ================================ ========================== ============================
 
+The block comes in two speed grades, 900 MHz (1,111 ps) and 1.0 GHz
+(1,000 ps), with the same pins, die, function and cycle behaviour. Each
+grade has both revisions and its own lane, and its views must not be mixed
+with the other grade's: the lane's timing views differ, and so do the top's
+layouts (section 10). The sections below give the 900 MHz grade's figures
+unless they name the other.
+
 Run 23 is the sign-off run of release 1.1's layouts: ``make signoff`` with
 ``--record`` from a fresh clone of commit 865219d, which built the lane,
 the base and the revision, signed off all three, built the hand-off and
@@ -571,3 +578,35 @@ names one.
   (the specification, sections 18.3 and 18.4). Run 23 added 39 and moved
   1, resized 7, and proved its netlist equal to the base's. It changes
   1,700 nets and routes 21,981 again.
+
+10 Speed grades
+===============
+
+The 1.0 GHz grade is built by ``make GRADE=1000`` in ``build/1000`` and
+its hand-off by ``make GRADE=1000 handoff`` in ``build/handoff_1000``,
+with the folders and file names of section 8.2. The 900 MHz grade's
+hand-off stays in ``build/handoff``. The table lists what differs for chip
+integration.
+
+============================== ========================== ==========================
+Item                           900 MHz grade              1.0 GHz grade
+============================== ========================== ==========================
+Core clock period              1,111 ps                   1,000 ps
+Port budgets                   shares of section 7        the same shares of 1,000 ps
+Hand-off folder                ``build/handoff``          ``build/handoff_1000``
+Sign-off configurations        ``fpu_lane``,              ``fpu_lane_1000``,
+                               ``drumlin_fpu``,           ``drumlin_fpu_1000``,
+                               ``drumlin_fpu_eco``        ``drumlin_fpu_1000_eco``
+Constraints                    ``drumlin_fpu.sdc``,       ``drumlin_fpu_1000.sdc``,
+                               ``drumlin_fpu_eco.sdc``    ``drumlin_fpu_1000_eco.sdc``
+SLVT cells                     none                       ``st_ready``'s port buffer
+                                                          and relay; SLVT fillers
+                                                          beside the revision's moved
+                                                          port buffer
+============================== ========================== ==========================
+
+The 1.0 GHz grade's lane is its own layout, so its GDS, abstract and timing
+views belong to that grade alone, and the top of each grade merges and times
+its own lane. A chip that takes the 1.0 GHz grade must read the SLVT
+libraries and GDS of the kit as well.
+

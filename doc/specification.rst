@@ -904,3 +904,143 @@ and no input held, so the scan paths are compared as well: with
 command compares the revision with the base's final netlist in functional
 mode, and its frozen check compares the two layouts' clock tree, logic
 (only sizes, buffers and inverter pairs may differ), pin order and outline.
+
+19 The 1.0 GHz grade
+====================
+
+A second speed grade serves compute nodes with DDR5-8000 memory, whose
+4.0 GHz memory clock gives a 1.0 GHz core clock. It is the same design:
+function, cycle behaviour, latencies, outlines, pins, partitions, macros,
+modes and scan are those of the 900 MHz grade, and every target of this
+specification applies at a period of 1,000 ps, the port budgets as the same
+shares of the period. The 900 MHz grade stays as release 1.1 built it. The
+1.0 GHz grade is built from the same RTL and scripts, with constraints and
+settings of its own for each level and stage (files named ``*_1000``), in
+its own build folder. No RTL change was needed, so no patch is applied.
+
+19.1 Budgets
+------------
+
+At 1,000 ps, with 33 ps of setup uncertainty and the 5% late derate, a
+register-to-register path has about 920 ps of cell and wire delay, about
+100 ps less than at 900 MHz. The port budgets then leave the following time
+inside the block, after the uncertainty and before derate.
+
+=============================== ============= =========== ===========
+Path                            Outside share Base        Revision
+=============================== ============= =========== ===========
+``iss_`` inputs, ``iss_credit`` 45%           517 ps      517 ps
+``ld_`` inputs                  40% (48%)     567 ps      487 ps
+``st_``, ``cmp_`` outputs       42% (52%)     547 ps      447 ps
+``st_ready`` input              42%           547 ps      547 ps
+``apb_`` inputs and outputs     50% of 10 ns  4,967 ps    4,967 ps
+other ports                     50%           467 ps      467 ps
+=============================== ============= =========== ===========
+
+These figures are upper bounds. An input path also pays the capture
+register's setup time and the derate over both clock paths, since the
+budget's reference register launches at its late arrival and the capture
+register takes its early one. On ``st_ready``'s worst path the two took
+32.5 ps and 61.3 ps, which left 453.2 ps for cells and wire.
+
+19.2 Paths
+----------
+
+A trial synthesized and placed both levels at 1,000 ps with the 900 MHz
+grade's settings, and release 1.1's routed layouts were timed at 1,000 ps
+with their extracted parasitics, each level alone and both flat (run 25).
+The table groups the slowest paths at SS by their cause.
+
+============================= ================================ ========== ========== ================================
+Class                         Slowest path                     Placed     Release    Cause and fix
+                                                               trial      1.1 at
+                                                                          1,000 ps
+============================= ================================ ========== ========== ================================
+Lane pipeline stages          M1 to the multiplier tree's      +22.2 ps   -52.5 ps   Release 1.1's lane was repaired
+                              ``hold`` registers, AD to NM                            to 1,111 ps. Built and repaired
+                              (``ad_sum`` to ``nm_magnitude``),                       against 1,000 ps it meets with
+                              NM to RN (``nm_count`` to                               RVT and LVT cells.
+                              ``rn_field``)
+Cross operand                 ``operand_c`` to ``xop_c_out``   +38.9 ps   met        None: 70% of the cycle stays
+                              (lane output budget 70%)                                outside the lane.
+Bypass select fan-out         ``byp_c_copy`` to ``xop_c_out``  +44.8 ps   met        None: one select copy drives
+                                                                                      each 16-bit group.
+Across the lane boundary      top to lanes, lanes to top,      \-         +95.5 ps   None: every crossing is a
+                              primary to secondary                        lowest     register at the pin.
+Load return and issue         ``read_pointer`` to              +0.6 ps    met        None after the clock tree
+                              ``lane_data``, ``in_instr`` to                          (ideal clocks at placement).
+                              ``enable_s``
+``st_ready``                  ``st_ready`` to the store        +30.0 ps   +19.0 ps   The derate over both clock paths
+                              registers' enables                                      (about 61 ps), and the fixed port
+                                                                                      buffer and relay, ``BUFx2``
+                                                                                      cells that no repair may size.
+                                                                                      Both become SLVT (section 19.3),
+                                                                                      and no hold buffer is added at
+                                                                                      global route (section 19.4).
+Scan in func mode             ``scan_in[6]`` to                \-         +16.3 ps   Hold buffers beyond the need
+                              ``primary_row[0][243]``, 8 hold                         (section 19.4).
+                              buffers; ``lane_data`` to
+                              ``scan_out``, 5
+============================= ================================ ========== ========== ================================
+
+Release 1.1's lane misses by 52.5 ps at 1,000 ps. The flat run finds the
+same paths inside the lanes and nothing worse across the boundary, so the
+lane closes on its own constraints.
+
+A flat run counts the port budgets from a reference register chosen among
+all registers, the lanes' included, while sign-off of the top and the
+hand-off views choose it among the top's own. The lanes' registers are
+clocked later, so the flat reference lies about 29 ps later at SS, and an
+input path reads that much tighter there. Both readings must be met: the
+own flat checks keep the stricter one.
+
+19.3 SLVT
+---------
+
+SLVT cells are read with the others at both levels and are kept from
+synthesis and from every repair, which use RVT and LVT only. The layout
+assigns SLVT by name, at placement and before any repair, to two cells
+of the top: the port buffer of ``st_ready`` and its relay buffer, which
+are fixed cells of the same footprint. They took these two stages from
+about 109 ps to 78 ps at SS. The wire between them is kept from the
+repairs, so the chip-top revision's pin move takes the port buffer alone.
+The base's fill and decap cells are RVT and LVT. The revision's fill
+takes SLVT fillers beside the moved port buffer, where the router's filler
+placement needs them. The lane has no SLVT cell, and the top has two among
+about 26,000 logic cells, far under the 25% of each level. The own check ``vt-top`` counts them. At FF the two cells bring
+``st_ready`` earlier to the store registers' enables, and its hold there
+rests on the buffers that the clock tree step puts on the enable tree.
+
+19.4 Hold repair
+----------------
+
+The worst setup path of release 1.1's base, ``scan_in[6]`` to
+``u_store.primary_row[0][243]``, carries eight hold buffers giving
+138.8 ps at FF, where the path needs about 85 ps at the layout's margins.
+The clock tree step put in five of them (89.4 ps) on placement estimates.
+Global routing then put in three more (49.3 ps), because its estimate
+clocks that register, at the foot of the store band, 89 to 111 ps after the
+budget's reference register, where extraction gives 57.5 ps (run 25). The
+global-route repair is thus the cause of the excess. A second, smaller
+effect in release 1.1's base is the choice of the reference register, which
+the flow makes for both corners together and which lay 22 ps ahead of the
+fast corner's own mean on the global routes. In the 1.0 GHz base it lies
+within 3 ps of it, so it is left as it is.
+
+The 1.0 GHz grade pads hold at the clock tree step alone. At global route
+the flow's own repair is left out and setup is repaired by
+``grt_post_1000.tcl``. That repair pads hold again on its own, because the
+tree has skew on purpose, and ignores a hold margin, so the hold buffers it
+adds are taken out again (242 in run 26). The top then has 2,246 hold
+buffers, against 4,941 in release 1.1, and ``st_ready``'s worst path gains
+38 ps. The chip-top revision's script, shared with the 900 MHz grade,
+repairs hold to just below 0 ps on the global routes, and put 215 hold
+buffers back into the revision (249 instances added in all).
+
+19.5 Chip-top revision
+----------------------
+
+The revision of the 1.0 GHz grade is the same ECO on its own base, with the
+revised shares of section 18.1 at 1,000 ps. It holds the same frozen parts
+and the same limit of 1,500 instances added or moved, and is proved equal
+to its own base.
