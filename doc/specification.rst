@@ -917,6 +917,10 @@ shares of the period. The 900 MHz grade stays as release 1.1 built it. The
 1.0 GHz grade is built from the same RTL and scripts, with constraints and
 settings of its own for each level and stage (files named ``*_1000``), in
 its own build folder. No RTL change was needed, so no patch is applied.
+The lane keeps the 900 MHz grade's outline of 83.646 x 83.700 um, and the
+top with it that of 382.05 x 203.04 um. Synthesized at 1,000 ps the lane
+has 0.2% more cell area, which the outline rule of section 14.3 would have
+turned into one more site of width.
 
 19.1 Budgets
 ------------

@@ -12,15 +12,14 @@ GRADE_SUFFIX := _1000
 # Seven threads, so that both grades build side by side on fifteen cores
 THREADS ?= 7
 
-# Hook scripts of the grade's own, by level and stage
-GRADE_TOP_GRT_HOOKS := flow/drumlin_fpu/grt_post_1000.tcl
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
 
 # SLVT cells are read with the others, so that timing sees those the layout
 # assigns by name, and are kept from synthesis and the repairs
 VTS            := RVT LVT SLVT
 GRADE_DONT_USE := *_ASAP7_75t_SL
-
-GRADE_TOP_PLACE_HOOKS := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl
 
 # The platform adds the fill cells of every threshold voltage read. The
 # base fills with RVT and LVT cells alone. The revision keeps the
@@ -29,3 +28,11 @@ GRADE_TOP_PLACE_HOOKS := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pi
 GRADE_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
                         DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ \
                         DECAPx10_ASAP7_75t_))
+
+# ---------------------------------------------------------------------------
+# Hook scripts of the grade's own, by level and stage
+# ---------------------------------------------------------------------------
+
+GRADE_LANE_FLOORPLAN_HOOKS := flow/fpu_lane/floorplan_1000.tcl
+GRADE_TOP_PLACE_HOOKS      := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl
+GRADE_TOP_GRT_HOOKS        := flow/drumlin_fpu/grt_post_1000.tcl

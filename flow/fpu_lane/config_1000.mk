@@ -11,3 +11,10 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 export VERILOG_FILES = $(REPO_DIR)/build/1000/synth/fpu_lane/fpu_lane.v
 export SDC_FILE      = $(REPO_DIR)/constraints/fpu_lane_1000.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The 900 MHz grade's outline
+export PRE_FLOORPLAN_TCL = $(LANE_CONFIG_DIR)/floorplan_1000.tcl
