@@ -49,6 +49,12 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 24   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
 24   top          sign-off      +64.4       0          +10.1     \-         0     4,487
 24   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
+25   lane 1.0     placement     +22.2       0          \-        \-         \-    \-
+25   top 1.0      placement     +0.6        0          \-        \-         \-    \-
+26   lane 1.0     sign-off      +32.1       0          +13.5     \-         0     2,568
+26   top 1.0      sign-off      +58.3       0          +6.0      \-         0     4,216
+26   top 1.0      GDS           +65.2       0          +6.0      \-         \-    \-
+26   revision 1.0 GDS           +83.0       0          +6.0      \-         \-    \-
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -75,6 +81,13 @@ of every level from a clean checkout of commit 865219d, with ``--record``,
 and its hold figures are at the worst corner. Run 24 is the release run of
 release 1.1 from a clean checkout of commit 07d08fc, with ``--release``; its
 figures and layouts equal run 23's.
+
+Runs 25 and 26 are the 1.0 GHz grade (levels marked 1.0), built in a
+working folder. Run 25's rows are the trial's placements at 1,000 ps with
+the 900 MHz grade's settings and ideal clocks. Run 26's sign-off rows are
+its step 3 lane and step 5 top, which failed only the record check, and
+its GDS rows are step 6, timed on the flow's extraction at SS with hold at
+FF.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
