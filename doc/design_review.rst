@@ -311,20 +311,20 @@ DR-39   low      Ten moved store wires detour in the    Section 18.2 says that a
                  The base has four such nets too,
                  ``st_data[149]`` with 183.9 um and
                  186.4 ps.
-DR-40   low      ``pin_cells::fix`` searches the 81 row Count whole rows, skip pieces farther  Open (every cell of run 23 within 3.40 um
-                 pieces nearest the pin, not 40 rows    in x than the reach, and stop with     of its pin, FLW-7712)
-                 each way. In the lane bands each row   FLW-7711 when the best site lies more
-                 has a west and an east piece, so the   than 10 um from the pin.
+DR-40   low      ``pin_cells::fix`` searches the 81 row Count whole rows, skip pieces farther  Open in the 900 MHz grade (every cell of
+                 pieces nearest the pin, not 40 rows    in x than the reach, and stop with     run 23 within 3.40 um of its pin,
+                 each way. In the lane bands each row   FLW-7711 when the best site lies more  FLW-7712). Fixed in the 1.0 GHz grade
+                 has a west and an east piece, so the   than 10 um from the pin.               (``pin_cells_1000.tcl``, run 26)
                  search reaches 5.4 um up and down
                  there, against 10.3 um in the north
                  channel. If those sites are taken on
                  the pin's side, the cell goes to the
                  far channel's piece, which has room,
                  and FLW-7711 does not fire.
-DR-41   low      ``apb_pready`` is the one output whose Feed the block's own load from ahead   Open (run 23, 25.69 um)
-                 cell is not fixed. ``port_buffer70``   of the buffer and fix the buffer at
-                 stands 25.69 um from the pin, and its  the pin, once the route along the
-                 27.0 um pin net also feeds the APB     lane's west edge is mended.
+DR-41   low      ``apb_pready`` is the one output whose Feed the block's own load from ahead   Open in the 900 MHz grade (run 23,
+                 cell is not fixed. ``port_buffer70``   of the buffer and fix the buffer at    25.69 um). Fixed in the 1.0 GHz grade:
+                 stands 25.69 um from the pin, and its  the pin, once the route along the      FLW-7713, and 607 port cells fixed
+                 27.0 um pin net also feeds the APB     lane's west edge is mended.            within 3.40 um (run 26)
                  block's ``_21890_``. That net is not
                  kept from the repairs, and the chip's
                  load on the pin is part of an internal
@@ -424,7 +424,7 @@ DR-G2   medium   The lock check makes a configuration   ``drumlin_fpu_1000_eco.t
                  one includes the 900 MHz limits and    grade has constraints of its own.
                  sources the 1,111 ps SDC, and every
                  check passes at the wrong period.
-DR-G3   medium   The design descriptions and the top's  Each 1.0 GHz configuration has its    Run 26: power and drop of the 1.0 GHz
+DR-G3   medium   The design descriptions and the top's  Every 1.0 GHz configuration has its    Run 26: power and drop of the 1.0 GHz
                  common configuration carry the 900     own design description at 1.000 ns     top above the 900 MHz figures, and its
                  MHz clock and lane views. The 1.0 GHz  and its own lane macro entry, with     levels check reading the 1.0 GHz lane's
                  grade then reports 308.6 mW and 1.46%  the lef, gds, lib and report of the    run

@@ -962,9 +962,9 @@ Class                         Slowest path                     Placed     Releas
 ============================= ================================ ========== ========== ================================
 Lane pipeline stages          M1 to the multiplier tree's      +22.2 ps   -52.5 ps   Release 1.1's lane was repaired
                               ``hold`` registers, AD to NM                            to 1,111 ps. Built and repaired
-                              (``ad_sum`` to ``nm_magnitude``),                       against 1,000 ps it meets with
-                              NM to RN (``nm_count`` to                               RVT and LVT cells.
-                              ``rn_field``)
+                              (``ad_sum`` to                                          against 1,000 ps it meets with
+                              ``nm_magnitude``), NM to RN                             RVT and LVT cells.
+                              (``nm_count`` to ``rn_field``)
 Cross operand                 ``operand_c`` to ``xop_c_out``   +38.9 ps   met        None: 70% of the cycle stays
                               (lane output budget 70%)                                outside the lane.
 Bypass select fan-out         ``byp_c_copy`` to ``xop_c_out``  +44.8 ps   met        None: one select copy drives
