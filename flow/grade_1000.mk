@@ -36,3 +36,4 @@ GRADE_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILL
 GRADE_LANE_FLOORPLAN_HOOKS := flow/fpu_lane/floorplan_1000.tcl
 GRADE_TOP_PLACE_HOOKS      := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl
 GRADE_TOP_GRT_HOOKS        := flow/drumlin_fpu/grt_post_1000.tcl
+GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl

@@ -31,3 +31,6 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_CONFIG_DIR)/place_pre_1000.tcl
 # Setup alone is repaired at global route (grt_post_1000.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_CONFIG_DIR)/grt_post_1000.tcl
+
+# Slew and load repaired once more on the routed wires
+export POST_DETAIL_ROUTE_TCL = $(TOP_CONFIG_DIR)/route_post_1000.tcl

@@ -12,8 +12,6 @@
 # it added in an earlier build of this grade each sat on a path with 24 to
 # 104 ps of routed hold slack, and one took 38.9 ps from st_ready's worst
 # path. The buffers it adds are therefore taken out again.
-source [file join [file dirname [info script]] grt_post.tcl]
-
 proc hold_buffers {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -41,6 +39,13 @@ utl::info FLW 7731 "Hold buffers: [llength $kept] from the clock tree step,\
   [llength $added] added by the setup repair and taken out."
 detailed_placement
 global_route -end_incremental
+
+# Slew and load repair with margins, as in the 900 MHz grade, after the
+# setup repair and the buffers taken out, since the setup repair sizes
+# every cell again. What the global routes read short is repaired on the
+# routed wires (route_post_1000.tcl).
+source [file join [file dirname [info script]] grt_post.tcl]
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
