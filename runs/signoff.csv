@@ -42,3 +42,15 @@ fpu_lane,setup_slack_ns,0.069752
 fpu_lane,synth_cells,14491
 fpu_lane,timed_endpoints,10470
 fpu_lane,wire_length_um,109952
+fpu_lane_1000,cell_area_um2,2560.34
+fpu_lane_1000,core_area_um2,6296.9
+fpu_lane_1000,die_area_um2,7001.17
+fpu_lane_1000,excepted_endpoints,0
+fpu_lane_1000,exceptions,1
+fpu_lane_1000,hold_slack_ns,0.013477
+fpu_lane_1000,period_ns,1
+fpu_lane_1000,power_mw,39.8865
+fpu_lane_1000,setup_slack_ns,0.038787
+fpu_lane_1000,synth_cells,14601
+fpu_lane_1000,timed_endpoints,10470
+fpu_lane_1000,wire_length_um,107790
