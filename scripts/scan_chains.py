@@ -25,8 +25,8 @@ from check_floorplan import read_lefs  # noqa: E402
 from netlist_modules import netlist_modules  # noqa: E402
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\[\s*\d+\s*(?::\s*\d+\s*)?\]|\d*'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[{},]")
-REPEATER = re.compile(r"(BUF|HB\d|INV)")
-INVERTER = re.compile(r"INV")
+REPEATER = re.compile(r"(BUF|HB\d|(CK)?INV)")
+INVERTER = re.compile(r"(CK)?INV")
 
 
 class NetlistError(Exception):
