@@ -605,6 +605,13 @@ SLVT cells                     none                       ``st_ready``'s port bu
                                                           port buffer
 ============================== ========================== ==========================
 
+At sign-off the 1.0 GHz base had +89.7 ps of setup at SS and +6.1 ps of
+hold at FF, and the revision +83.5 ps and +6.1 ps, at 1,000 ps (run 26).
+Timed flat across both levels, each had +27.9 ps of setup and +6.1 ps of
+hold, also with ideal data inputs, and at most 69.1 ps of clock skew. The
+lane alone had +38.8 ps and +13.5 ps (run 27). These come from a working
+folder; the grade's release run is still to come.
+
 The 1.0 GHz grade's lane is its own layout, so its GDS, abstract and timing
 views belong to that grade alone, and the top of each grade merges and times
 its own lane. A chip that takes the 1.0 GHz grade must read the SLVT

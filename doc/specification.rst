@@ -1035,11 +1035,14 @@ The 1.0 GHz grade pads hold at the clock tree step alone. At global route
 the flow's own repair is left out and setup is repaired by
 ``grt_post_1000.tcl``. That repair pads hold again on its own, because the
 tree has skew on purpose, and ignores a hold margin, so the hold buffers it
-adds are taken out again (242 in run 26). The top then has 2,246 hold
-buffers, against 4,941 in release 1.1, and ``st_ready``'s worst path gains
-38 ps. The chip-top revision's script, shared with the 900 MHz grade,
-repairs hold to just below 0 ps on the global routes, and put 215 hold
-buffers back into the revision (249 instances added in all).
+adds are taken out again (259 in run 26's last build). The slew and load
+repair of that stage follows them, and a second one on the routed wires
+mends what the global routes read short. The top then has 1,958 hold
+buffers, against 4,941 in release 1.1, and ``st_ready``'s worst path
+gained 38 ps when the global route's buffers were taken out. The chip-top
+revision's script, shared with the 900 MHz grade, repairs hold to just
+below 0 ps on the global routes, and puts 249 hold buffers back into the
+revision (281 instances added or moved in all).
 
 19.5 Chip-top revision
 ----------------------

@@ -55,6 +55,10 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 26   top 1.0      sign-off      +58.3       0          +6.0      \-         0     4,216
 26   top 1.0      GDS           +65.2       0          +6.0      \-         \-    \-
 26   revision 1.0 GDS           +83.0       0          +6.0      \-         \-    \-
+26   top 1.0      sign-off      +89.7       0          +6.1      \-         0     4,236
+26   revision 1.0 sign-off      +83.5       0          +6.1      \-         0     4,260
+27   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+27   lane 1.0     sign-off      +38.8       0          +13.5     \-         0     2,560
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -87,7 +91,10 @@ working folder. Run 25's rows are the trial's placements at 1,000 ps with
 the 900 MHz grade's settings and ideal clocks. Run 26's sign-off rows are
 its step 3 lane and step 5 top, which failed only the record check, and
 its GDS rows are step 6, timed on the flow's extraction at SS with hold at
-FF.
+FF; its last sign-off rows are step 8, which failed only the record check
+and the levels check that reads the lane's run. Run 27 is the first
+clean-checkout run of both grades (commit ff90c5c, ``--record``), stopped
+after both lanes passed; its 900 MHz DEF files equal run 24's.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
