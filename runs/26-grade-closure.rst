@@ -108,6 +108,13 @@ with the lane's 39.86 mW). Step 8:
    PASS  frozen       4 of 4 items passed
    PASS  equiv        6 of 6 items passed
 
+The lane, signed off again at commit 18b906f against the rows that run 27
+recorded, passed whole:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpu_lane_1000: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The own checks of step 8 (``make GRADE=1000 own-checks`` after ``make
 GRADE=1000 handoff``) passed 17 of 19 at first. ``scan-lane`` and
 ``scan-top`` failed, because the setup repair had put a ``CKINVDCx20``
