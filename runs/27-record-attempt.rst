@@ -43,9 +43,9 @@ run compare byte-equal with run 24's DEF files:
    drumlin_fpu       equal
    drumlin_fpu_eco   equal
 
-The recorded rows of this run were not committed. The figures of the
-1.0 GHz lane above are the same lane as in every later build of the grade,
-since the fix concerns the top alone.
+Of the rows this run recorded, the 1.0 GHz lane's were committed (commit
+18b906f); the others were not. The 1.0 GHz lane above is the same lane as
+in every later build of the grade, since the fix concerns the top alone.
 
 Not checked
 ===========
