@@ -14,6 +14,37 @@ drumlin_fpu,setup_slack_ns,0.064412
 drumlin_fpu,synth_cells,17513
 drumlin_fpu,timed_endpoints,27972
 drumlin_fpu,wire_length_um,587453
+drumlin_fpu_1000,bench_fma_per_cycle,8
+drumlin_fpu_1000,bench_thread1_fma_per_cycle,6.566
+drumlin_fpu_1000,cell_area_um2,4235.75
+drumlin_fpu_1000,core_area_um2,77255.8
+drumlin_fpu_1000,die_area_um2,77571.4
+drumlin_fpu_1000,excepted_endpoints,148
+drumlin_fpu_1000,exceptions,9
+drumlin_fpu_1000,hold_slack_ns,0.006131
+drumlin_fpu_1000,max_delays_ns,33
+drumlin_fpu_1000,period_ns,1
+drumlin_fpu_1000,power_mw,337.425
+drumlin_fpu_1000,setup_slack_ns,0.089653
+drumlin_fpu_1000,synth_cells,17476
+drumlin_fpu_1000,timed_endpoints,27972
+drumlin_fpu_1000,wire_length_um,572849
+drumlin_fpu_1000_eco,bench_fma_per_cycle,8
+drumlin_fpu_1000_eco,bench_thread1_fma_per_cycle,6.566
+drumlin_fpu_1000_eco,cell_area_um2,4260.06
+drumlin_fpu_1000_eco,core_area_um2,77255.8
+drumlin_fpu_1000_eco,die_area_um2,77571.4
+drumlin_fpu_1000_eco,eco_instances,281
+drumlin_fpu_1000_eco,excepted_endpoints,148
+drumlin_fpu_1000_eco,exceptions,9
+drumlin_fpu_1000_eco,hold_slack_ns,0.006119
+drumlin_fpu_1000_eco,max_delays_ns,33
+drumlin_fpu_1000_eco,period_ns,1
+drumlin_fpu_1000_eco,power_mw,337.245
+drumlin_fpu_1000_eco,setup_slack_ns,0.08352
+drumlin_fpu_1000_eco,synth_cells,25738
+drumlin_fpu_1000_eco,timed_endpoints,27972
+drumlin_fpu_1000_eco,wire_length_um,571362
 drumlin_fpu_eco,bench_fma_per_cycle,8
 drumlin_fpu_eco,bench_thread1_fma_per_cycle,6.522
 drumlin_fpu_eco,cell_area_um2,4489.49
