@@ -424,10 +424,10 @@ DR-G2   medium   The lock check makes a configuration   ``drumlin_fpu_1000_eco.t
                  one includes the 900 MHz limits and    grade has constraints of its own.
                  sources the 1,111 ps SDC, and every
                  check passes at the wrong period.
-DR-G3   medium   The design descriptions and the top's  Every 1.0 GHz configuration has its    Run 26: power and drop of the 1.0 GHz
-                 common configuration carry the 900     own design description at 1.000 ns     top above the 900 MHz figures, and its
-                 MHz clock and lane views. The 1.0 GHz  and its own lane macro entry, with     levels check reading the 1.0 GHz lane's
-                 grade then reports 308.6 mW and 1.46%  the lef, gds, lib and report of the    run
+DR-G3   medium   The design descriptions and the top's  Every 1.0 GHz configuration has its    Run 28: the 1.0 GHz top at 337.4 mW and
+                 common configuration carry the 900     own design description at 1.000 ns     1.60% drop against 308.6 mW and 1.46%,
+                 MHz clock and lane views. The 1.0 GHz  and its own lane macro entry, with     its levels check passing on the 1.0 GHz
+                 grade then reports 308.6 mW and 1.46%  the lef, gds, lib and report of the    lane's run
                  drop where about 340 mW and 1.6% are   1.0 GHz lane.
                  expected, and its levels check and
                  merge read the 900 MHz lane.
@@ -467,8 +467,8 @@ DR-G5   high     Global route still padded hold: the    The buffers that the set
                  to 104 ps of routed hold slack;
                  ``hold11238`` took 38.9 ps of the
                  top's worst setup path.
-DR-G6   high     The own flat setup check failed at SS  With the global-route buffers gone,    Run 26: own checks ``flat-slow`` and
-                 by 14.0 ps on the base and 16.2 ps on  ``st_ready``'s worst path gains 38 ps  ``eco-flat-slow``
+DR-G6   high     The own flat setup check failed at SS  With the global-route buffers gone,    Runs 26 and 28: own checks ``flat-slow``
+                 by 14.0 ps on the base and 16.2 ps on  ``st_ready``'s worst path gains 38 ps  and ``eco-flat-slow``
                  the revision, all from ``st_ready``,   at the top. Section 19.2 states both
                  which met by +15.0 ps alone. The flat  references, and the flat checks keep
                  reference register is chosen among     the stricter one.

@@ -606,11 +606,13 @@ SLVT cells                     none                       ``st_ready``'s port bu
 ============================== ========================== ==========================
 
 At sign-off the 1.0 GHz base had +89.7 ps of setup at SS and +6.1 ps of
-hold at FF, and the revision +83.5 ps and +6.1 ps, at 1,000 ps (run 26).
-Timed flat across both levels, each had +27.9 ps of setup and +6.1 ps of
-hold, also with ideal data inputs, and at most 69.1 ps of clock skew. The
-lane alone had +38.8 ps and +13.5 ps (run 27). These come from a working
-folder; the grade's release run is still to come.
+hold at FF, and the revision +83.5 ps and +6.1 ps, at 1,000 ps (run 28, a
+clean-checkout sign-off of both grades). Timed flat across both levels,
+each had +38.8 ps of setup, inside the lanes, and +6.1 ps of hold, also
+with ideal data inputs, and at most 73.3 ps of clock skew. The lane alone
+had +38.8 ps and +13.5 ps. The top's power is 337.4 mW at TT on the
+workload with the register-file estimates, against 308.6 mW at 900 MHz,
+and its static drop 1.60% on VDD and 1.35% on VSS.
 
 The 1.0 GHz grade's lane is its own layout, so its GDS, abstract and timing
 views belong to that grade alone, and the top of each grade merges and times

@@ -994,9 +994,9 @@ lane closes on its own constraints.
 A flat run counts the port budgets from a reference register chosen among
 all registers, the lanes' included, while sign-off of the top and the
 hand-off views choose it among the top's own. The lanes' registers are
-clocked later, so the flat reference lies about 29 ps later at SS, and an
-input path reads that much tighter there. Both readings must be met: the
-own flat checks keep the stricter one.
+clocked later, so the flat reference lies about 29 ps later at SS (run
+26), and an input path reads that much tighter there. Both readings must
+be met: the own flat checks keep the stricter one.
 
 19.3 SLVT
 ---------

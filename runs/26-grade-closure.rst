@@ -168,5 +168,8 @@ Not checked
 Steps 1, 2, 4, 6 and 7 were not signed off whole. The flat timing of step
 3 was run by the review alone (-14.0 ps on ``st_ready``, mended in step 5).
 The top's power and static drop with the lanes' own power, and the east
-channel's overflow, were not measured for step 8. The grade's figures are
+channel's overflow, were not measured for step 8. The flat checks of step
+8 read the lane that the lane's sign-off folder held then, the step 3
+lane, so their figures (+27.9 ps, skew 69.1 and 55.8 ps) are not those of
+the final lane; run 28 gives those. The grade's figures are
 not recorded in ``signoff.csv`` but for the lane's.

@@ -59,6 +59,12 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 26   revision 1.0 sign-off      +83.5       0          +6.1      \-         0     4,260
 27   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
 27   lane 1.0     sign-off      +38.8       0          +13.5     \-         0     2,560
+28   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+28   top          sign-off      +64.4       0          +10.1     \-         0     4,487
+28   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
+28   lane 1.0     sign-off      +38.8       0          +13.5     \-         0     2,560
+28   top 1.0      sign-off      +89.7       0          +6.1      \-         0     4,236
+28   revision 1.0 sign-off      +83.5       0          +6.1      \-         0     4,260
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -94,7 +100,10 @@ its GDS rows are step 6, timed on the flow's extraction at SS with hold at
 FF; its last sign-off rows are step 8, which failed only the record check
 and the levels check that reads the lane's run. Run 27 is the first
 clean-checkout run of both grades (commit ff90c5c, ``--record``), stopped
-after both lanes passed; its 900 MHz DEF files equal run 24's.
+after both lanes passed; its 900 MHz DEF files equal run 24's. Run 28 is
+the sign-off of both grades from a clean checkout of commit bb52275, with
+``--record``; its 900 MHz DEF files equal run 24's, and its hold figures
+are at FF, the worst corner of every level.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
