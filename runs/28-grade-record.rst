@@ -129,9 +129,21 @@ revision
 Revision instances              40                     281
 =============================== ====================== ======================
 
+900 MHz hand-off against run 24's
+==================================
+
+After the run, the 46 files of the 900 MHz hand-off were compared with
+run 24's by content. The netlists, parasitics, abstracts, timing views and
+the lane's mode constraints are byte-equal. The three GDS files differ in
+their header dates only: a layout comparison (KLayout's ``LayoutDiff`` on
+the whole hierarchy) found the geometry identical. The top's mode
+constraints differ in the ``-reference_pin`` of the port delays alone,
+since the views script now reads the parasitics before the constraints
+and so chooses the reference register on routed wires, as in the 1.0 GHz
+grade. The views' logs differ.
+
 Not checked
 ===========
 
-The 900 MHz grade's hand-off was built and read by ``handoff-sdc`` only;
-its files were not compared with run 24's. The SLVT share of the 1.0 GHz
-revision's fill cells is not counted by ``vt-top``.
+The SLVT share of the 1.0 GHz revision's fill cells is not counted by
+``vt-top``.
