@@ -585,8 +585,11 @@ names one.
 The 1.0 GHz grade is built by ``make GRADE=1000`` in ``build/1000`` and
 its hand-off by ``make GRADE=1000 handoff`` in ``build/handoff_1000``,
 with the folders and file names of section 8.2. The 900 MHz grade's
-hand-off stays in ``build/handoff``. The table lists what differs for chip
-integration.
+hand-off stays in ``build/handoff``. In release 2.0 it has the layouts,
+netlists, parasitics and timing views of release 1.1; only the top's mode
+constraints differ, in the ``-reference_pin`` of the port delays, which is
+now chosen with the routed parasitics read (run 28). The table lists what
+differs between the grades for chip integration.
 
 ============================== ========================== ==========================
 Item                           900 MHz grade              1.0 GHz grade
