@@ -610,7 +610,8 @@ SLVT cells                     none                       ``st_ready``'s port bu
 
 At sign-off the 1.0 GHz base had +89.7 ps of setup at SS and +6.1 ps of
 hold at FF, and the revision +83.5 ps and +6.1 ps, at 1,000 ps (run 28, a
-clean-checkout sign-off of both grades). Timed flat across both levels,
+clean-checkout sign-off of both grades, and again in the release run of
+release 2.0, commit 976e09b, run 29). Timed flat across both levels,
 each had +38.8 ps of setup, inside the lanes, and +6.1 ps of hold, also
 with ideal data inputs, and at most 73.3 ps of clock skew. The lane alone
 had +38.8 ps and +13.5 ps. The top's power is 337.4 mW at TT on the

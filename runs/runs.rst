@@ -65,6 +65,18 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 28   lane 1.0     sign-off      +38.8       0          +13.5     \-         0     2,560
 28   top 1.0      sign-off      +89.7       0          +6.1      \-         0     4,236
 28   revision 1.0 sign-off      +83.5       0          +6.1      \-         0     4,260
+29   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+29   top          sign-off      +64.4       0          +10.1     \-         0     4,487
+29   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
+29   lane 1.0     sign-off      +38.8       0          +13.5     \-         0     2,560
+29   top 1.0      sign-off      +89.7       0          +6.1      \-         0     4,236
+29   revision 1.0 sign-off      +83.5       0          +6.1      \-         0     4,260
+30   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+30   top          sign-off      +64.4       0          +10.1     \-         0     4,487
+30   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
+30   lane 1.0     sign-off      +38.8       0          +13.5     \-         0     2,560
+30   top 1.0      sign-off      +89.7       0          +6.1      \-         0     4,236
+30   revision 1.0 sign-off      +83.5       0          +6.1      \-         0     4,260
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -103,7 +115,11 @@ clean-checkout run of both grades (commit ff90c5c, ``--record``), stopped
 after both lanes passed; its 900 MHz DEF files equal run 24's. Run 28 is
 the sign-off of both grades from a clean checkout of commit bb52275, with
 ``--record``; its 900 MHz DEF files equal run 24's, and its hold figures
-are at FF, the worst corner of every level.
+are at FF, the worst corner of every level. Run 29 is the release run of
+release 2.0: ``--release`` on a clean checkout of commit 976e09b, with the
+figures of run 28 and DEF files equal to run 24's (900 MHz) and run 28's
+(1.0 GHz). Run 30 repeats run 29 on a replacement machine, with the same
+figures.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
