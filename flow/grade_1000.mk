@@ -21,19 +21,21 @@ THREADS ?= 7
 VTS            := RVT LVT SLVT
 GRADE_DONT_USE := *_ASAP7_75t_SL
 
-# The platform adds the fill cells of every threshold voltage read. The
-# base fills with RVT and LVT cells alone. The revision keeps the
-# platform's list, since beside the moved SLVT port buffer of st_ready the
-# router's filler placement needs SLVT fillers (DPL-0050 without them).
-GRADE_FILL_CELLS := $(foreach vt,R L,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
-                        DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ \
-                        DECAPx10_ASAP7_75t_))
+# The platform adds the fill cells of every threshold voltage read, SLVT
+# included: beside an SLVT cell the filler placement needs SLVT fillers
+# (DPL-0050 without them).
 
 # ---------------------------------------------------------------------------
 # Hook scripts of the grade's own, by level and stage
 # ---------------------------------------------------------------------------
 
 GRADE_LANE_FLOORPLAN_HOOKS := flow/fpu_lane/floorplan_1000.tcl
-GRADE_TOP_PLACE_HOOKS      := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl
+GRADE_LANE_PLACE_HOOKS     := flow/spares.tcl scripts/spare_sites.py
+GRADE_TOP_PLACE_HOOKS      := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl \
+                              flow/drumlin_fpu/place_post_1000.tcl flow/spares.tcl scripts/spare_sites.py
 GRADE_TOP_GRT_HOOKS        := flow/drumlin_fpu/grt_post_1000.tcl
 GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl
+
+
+# Own checks of the spares
+GRADE_OWN_CHECKS := spares-lane spares-top

@@ -8,10 +8,10 @@
 CI_DIR := $(BUILD)/ci
 
 # Steps in the order of the summary
-CI_STEPS := signoff placed equiv early floorplan
+CI_STEPS := signoff placed equiv early floorplan checks
 
 .PHONY: ci ci-signoff ci-signoff-lane ci-signoff-top ci-signoff-eco ci-placed ci-equiv \
-        ci-early ci-early-lane ci-early-top ci-early-grades ci-signoff-grades ci-floorplan \
+        ci-early ci-early-lane ci-early-top ci-early-grades ci-signoff-grades ci-floorplan ci-checks \
         check-placed-lane equiv-lane
 
 # ---------------------------------------------------------------------------
@@ -126,6 +126,7 @@ ci-early-top: synth-top
 ci-placed:    check-placed-lane
 ci-equiv:     equiv-lane
 ci-floorplan: check-floorplan-lane
+ci-checks:    test-spares
 
 # Constraints of both modes, macros and supplies of the placed lane
 check-placed-lane: $(LANE_RESULTS)/3_place.odb

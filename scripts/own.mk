@@ -9,7 +9,8 @@
 
 OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xstate-top \
               flat-slow flat-fast flat-ideal channels eco-pins eco-lanes eco-channels eco-flat-slow \
-              eco-flat-fast eco-flat-ideal eco-equiv handoff-sdc
+              eco-flat-fast eco-flat-ideal eco-equiv handoff-sdc \
+              $(GRADE_OWN_CHECKS)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 

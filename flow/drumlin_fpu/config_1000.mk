@@ -24,6 +24,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 
 export PRE_GLOBAL_PLACE_TCL = $(TOP_CONFIG_DIR)/place_pre_1000.tcl
 
+# Spare cell groups, every register within 30 um of one
+export POST_GLOBAL_PLACE_TCL = $(TOP_CONFIG_DIR)/place_post_1000.tcl
+export SPARE_REACH_UM        = 30
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
