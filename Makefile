@@ -316,6 +316,7 @@ doc-images: $(addprefix doc/images/,fpu_lane$(GRADE_SUFFIX)_route.png drumlin_fp
 cases:
 	python3 model/gen_cases.py
 include scripts/own.mk
+include eco/metal.mk
 include scripts/spares.mk
 
 # ---------------------------------------------------------------------------

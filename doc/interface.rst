@@ -104,10 +104,39 @@ Offset  Name     Access Fields
 0x008   FLAGS1   RW1C   [4:0] sticky flags of thread 1
 0x00C   STATUS   RW1C   [0] dropped return, thread 0; [1] dropped return,
                         thread 1; [8] core ready (read only)
+0x010   ID       RO     [15:8] speed grade, [7:0] revision (revisions with
+                        ID only)
 ======= ======== ====== =========================================================
 
-All fields reset to zero. Core ready is set while the core domain is out of
-reset and holds the rounding modes.
+All fields but those of ID reset to zero. Core ready is set while the core
+domain is out of reset and holds the rounding modes.
+
+ID is a constant that identifies the revision. Its fields are given in the
+following table.
+
+======= ======== ================================================================
+Bits    Value    Meaning
+======= ======== ================================================================
+[31:16] 0        reserved
+[15:8]  0x0A     speed grade in hundreds of MHz (10 for 1.0 GHz)
+[7:0]   0x01     revision number
+======= ======== ================================================================
+
+A read of ID needs no round trip. It completes without a wait state and
+with ``apb_pslverr`` low, also while the core domain is in reset. A write to
+ID completes with ``apb_pslverr`` high and has no effect. The revisions that
+have the register are marked in the following table. In the others, 0x010 is
+an unmapped address.
+
+=========================== ============ ==========================================
+Revision                    Grade        Access to 0x010
+=========================== ============ ==========================================
+``drumlin_fpu``             900 MHz      unmapped
+``drumlin_fpu_eco``         900 MHz      unmapped
+``drumlin_fpu_1000``        1.0 GHz      unmapped
+``drumlin_fpu_1000_eco``    1.0 GHz      ID, 0x00000A01
+``drumlin_fpu_1000_metal``  1.0 GHz      ID, 0x00000A01
+=========================== ============ ==========================================
 
 The rounding modes and the flags cross between the APB and core domains
 through a four-phase handshake with 2-flop synchronizers. The handshake runs
