@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] route_post.tcl]
 
 # -----------------------------------------------------------------------------
-# Slew on the routed wires
+# Slew and hold on the routed wires
 # -----------------------------------------------------------------------------
 
 # The repair at global route reads some wires short. With its margins of
@@ -44,7 +44,41 @@ set before [routed_slew::state $block]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold is padded at the clock tree step alone. With the spare groups in
+# place sign-off read one scan path, u_load.lane_data[136] to
+# u_issue.gen_lane[0].addr_c[5]/SI, 8.2 ps short at FF on the routed wires.
+# The repair's own hold step put 954 buffers on the 20 ends that this
+# session reads under 5 ps and routed 1,630 nets again, so each such end
+# gets a short chain of buffers before its pin instead, one for each 7 ps
+# it lacks. Those ends are load return inputs under the session's extra
+# input margin and one scan input. The scan path that sign-off read short
+# is not among them: this session reads it over 5 ps. It met at sign-off
+# once the 50 nets were routed again.
+set hold_margin 5.0
+set hold_step   7.0
+set hold_cells  0
+unset_case_analysis [get_ports scan_en]
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  set pin   [get_property $path_end endpoint]
+  set slack [get_property $path_end slack]
+  set count [expr {int(ceil(($hold_margin - $slack) / $hold_step))}]
+  set box   [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  set dbu   [$block getDbUnitsPerMicron]
+  set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $place \
+      -buffer_name hold_routed -net_name hold_routed
+    incr hold_cells
+  }
+  utl::info FLW 7904 "Hold on routed wires: [get_full_name $pin] at [format %.1f $slack] ps, $count buffers."
+}
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 7905 "Hold on routed wires: $hold_cells buffers."
+
 detailed_placement
 global_route -end_incremental
 foreach inst $held {
@@ -69,7 +103,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 7903 "Slew repair on routed wires: [dict size $changed] nets routed again."
+utl::info FLW 7903 "Slew and hold repair on routed wires: [dict size $changed] nets routed again."
 if {[dict size $changed] > 0} {
   detailed_route {*}$::all_args
   route_repair::run
