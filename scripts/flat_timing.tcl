@@ -54,12 +54,22 @@ puts "[llength $block_copies] copies of the block with their own parasitics"
 
 # Tie cells and unused outputs have no wires. A copy or a level read without
 # its parasitics leaves thousands of drivers bare, which fails the check.
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
+# The outputs of spare cells (spare_g*) are unloaded by design and are not
+# counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare_drivers]} {
+    puts $annotation
     puts "check $name FAIL no parasitic annotation report"
     exit 1
 }
+set spare_drivers 0
+foreach line [split $annotation \n] {
+    if {[regexp {^\s*(\S*spare_g\d+_[a-z0-9]+/\S+)\s*$} $line]} {
+        incr spare_drivers
+    }
+}
+set bare_drivers [expr {$bare_drivers - $spare_drivers}]
+puts "$bare_drivers drivers without parasitics, $spare_drivers outputs of spare cells left out"
 set bare_limit [expr {[sta::network_leaf_instance_count] / 100}]
 
 # ---------------------------------------------------------------------------
