@@ -317,6 +317,7 @@ cases:
 	python3 model/gen_cases.py
 include scripts/own.mk
 include eco/metal.mk
+include eco/metal_layout.mk
 include scripts/spares.mk
 
 # ---------------------------------------------------------------------------
@@ -342,12 +343,17 @@ signoff:
 	echo "900 MHz grade exit status $$slow, 1.0 GHz grade exit status $$fast"; \
 	test $$slow -eq 0 && test $$fast -eq 0
 
-grade-signoff: final-lane views-lane final-top final-eco
-	signoff run $(LANE_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	signoff run $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	signoff run $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_OPTIONS)
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory own-checks
+# Every configuration is run and the hand-off and own checks are made even
+# after a failure, and the grade fails at the end if any of them did.
+grade-signoff: final-lane views-lane final-top $(GRADE_REVISIONS) final-eco
+	@failed=; \
+	for config in $(LANE_SIGNOFF) $(TOP_SIGNOFF) $(METAL_SIGNOFF) $(ECO_SIGNOFF); do \
+	    echo "signoff run $$config -j $(THREADS) $(SIGNOFF_OPTIONS)"; \
+	    signoff run $$config -j $(THREADS) $(SIGNOFF_OPTIONS) || failed="$$failed $$config"; \
+	done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "grade $(GRADE) failed:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -388,7 +394,7 @@ define top_handoff
 	)
 endef
 
-handoff: final-lane views-lane final-top final-eco
+handoff: final-lane views-lane final-top $(GRADE_REVISIONS) final-eco
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/fpu_lane
 	cp $(LANE_WORK)/final.gds $(HANDOFF)/fpu_lane/fpu_lane.gds
@@ -403,6 +409,7 @@ handoff: final-lane views-lane final-top final-eco
 	        || { tail -n 20 $(HANDOFF)/fpu_lane/modes_$$mode.log; exit 1; }; \
 	done
 	$(call top_handoff,$(TOP_RESULTS),$(TOP_WORK),$(TOP_SDC),$(HANDOFF)/base)
+	$(if $(METAL_SIGNOFF),$(call top_handoff,$(METAL_RESULTS),$(METAL_WORK),$(TOP_SDC),$(HANDOFF)/metal))
 	$(call top_handoff,$(ECO_RESULTS),$(ECO_WORK),$(ECO_SDC),$(HANDOFF)/eco)
 	find $(HANDOFF) -type f | sort > $(HANDOFF)/contents.txt
 

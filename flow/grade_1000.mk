@@ -36,6 +36,19 @@ GRADE_TOP_PLACE_HOOKS      := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_f
 GRADE_TOP_GRT_HOOKS        := flow/drumlin_fpu/grt_post_1000.tcl
 GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl
 
+# ---------------------------------------------------------------------------
+# Revisions
+# ---------------------------------------------------------------------------
 
-# Own checks of the spares
-GRADE_OWN_CHECKS := spares-lane spares-top
+# The chip-top revision starts from the metal-only revision, the grade's
+# latest taped-out base
+ECO_START_RESULTS = $(CURDIR)/build/1000/drumlin_fpu_metal/results/asap7/drumlin_fpu/base
+ECO_START_STAMP   = $(CURDIR)/build/1000/drumlin_fpu_metal/metal.sha256
+ECO_START_FILES   = final-metal
+
+# The metal-only revision and the own checks of the spares and of the
+# revision
+GRADE_REVISIONS  := final-metal
+METAL_SIGNOFF    := signoff/drumlin_fpu_1000_metal.toml
+GRADE_OWN_CHECKS := spares-lane spares-top spares-metal masks-metal scan-metal xstate-metal metal-flat-slow \
+                    metal-flat-fast metal-flat-ideal

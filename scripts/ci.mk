@@ -10,7 +10,7 @@ CI_DIR := $(BUILD)/ci
 # Steps in the order of the summary
 CI_STEPS := signoff placed equiv early floorplan checks
 
-.PHONY: ci ci-signoff ci-signoff-lane ci-signoff-top ci-signoff-eco ci-placed ci-equiv \
+.PHONY: ci ci-signoff ci-signoff-lane ci-signoff-top ci-signoff-eco ci-signoff-metal ci-placed ci-equiv \
         ci-early ci-early-lane ci-early-top ci-early-grades ci-signoff-grades ci-floorplan ci-checks \
         check-placed-lane equiv-lane
 
@@ -86,6 +86,7 @@ ci-signoff: ci-signoff-lane ci-signoff-top ci-signoff-eco ci-signoff-grades
 ci-signoff-grades:
 	$(MAKE) --no-print-directory GRADE=1000 CI_SIGNOFF_CHECKS=lock,design \
 	    ci-signoff-lane ci-signoff-top ci-signoff-eco
+	$(MAKE) --no-print-directory GRADE=1000 ci-signoff-metal
 
 ci-signoff-lane:
 	@mkdir -p $(CI_DIR)
@@ -101,6 +102,14 @@ CI_ECO_CHECKS := lock,design
 ci-signoff-eco:
 	@mkdir -p $(CI_DIR)
 	$(call ci_signoff,$(ECO_SIGNOFF),--only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_eco)
+
+# The metal-only revision has a bench of its own, the patched copy that
+# make writes, so its bench runs too
+CI_METAL_CHECKS := lock,design,bench
+
+ci-signoff-metal: metal-sources
+	@mkdir -p $(CI_DIR)
+	$(call ci_signoff,signoff/drumlin_fpu_1000_metal.toml,--only $(CI_METAL_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_metal)
 
 # Constraints and taps ahead of routing, on the placed lane and on the
 # synthesized top
@@ -126,7 +135,7 @@ ci-early-top: synth-top
 ci-placed:    check-placed-lane
 ci-equiv:     equiv-lane
 ci-floorplan: check-floorplan-lane
-ci-checks:    test-spares
+ci-checks:    test-spares test-masks
 
 # Constraints of both modes, macros and supplies of the placed lane
 check-placed-lane: $(LANE_RESULTS)/3_place.odb

@@ -12,6 +12,12 @@ OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xst
               eco-flat-fast eco-flat-ideal eco-equiv handoff-sdc \
               $(GRADE_OWN_CHECKS)
 
+# The 900 MHz grade is frozen at release 1.1, so its layouts must hash as
+# the repeat of release 2.0's run recorded them
+ifeq ($(GRADE),900)
+OWN_CHECKS += defs-900
+endif
+
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
 OWN_DIR     := $(BUILD)/own
@@ -253,7 +259,7 @@ own-eco-channels:
 	    --name eco-channels
 
 own-eco-equiv:
-	$(call own_require,$(TOP_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v,eco-equiv)
+	$(call own_require,$(ECO_START_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v,eco-equiv)
 	$(eco_equiv)
 	@grep -q '^EQUIVALENT' $(EQUIV_ECO_DIR)/equiv.out \
 	    && echo "check eco-equiv PASS revision netlist equal to the base's, registers paired, no input held" \
@@ -292,3 +298,19 @@ own-handoff-sdc:
 	verdict=$$([ $$clean -eq $$total ] && echo PASS || echo FAIL); \
 	echo "check handoff-sdc $$verdict $$clean of $$total hand-off SDC files read, $$errors errors, $$warnings warnings"; \
 	[ $$verdict = PASS ]
+
+# ---------------------------------------------------------------------------
+# Frozen grade
+# ---------------------------------------------------------------------------
+
+DEFS_900      ?= runs/defs-900.sha256
+DEFS_900_LIST  = $(addprefix $(BUILD)/,$(shell cut -d' ' -f3 $(DEFS_900)))
+
+own-defs-900:
+	$(call own_require,$(DEFS_900) $(DEFS_900_LIST),defs-900)
+	@cd $(BUILD) && sha256sum -c $(abspath $(DEFS_900)); status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	    echo "check defs-900 PASS $(words $(DEFS_900_LIST)) DEF files of the lane, base and revision hash as $(DEFS_900) lists"; \
+	else \
+	    echo "check defs-900 FAIL a DEF file of the lane, base or revision differs from $(DEFS_900)"; exit 1; \
+	fi

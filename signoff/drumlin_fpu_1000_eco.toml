@@ -6,11 +6,12 @@
 include = ["signoff/drumlin_fpu_eco.limits.toml", "signoff/drumlin_fpu_1000.limits.toml",
            "signoff/drumlin_fpu.common.toml", "signoff/fpu_lane_1000.macro.toml"]
 name    = "drumlin_fpu_1000_eco"
-design  = "designs/drumlin_fpu_1000.json"
+design  = "designs/drumlin_fpu_1000_metal.json"
 
-# The base's final netlist is the reference of the equivalence check
+# The revision stands on the metal-only revision, whose final netlist is the
+# reference of the equivalence check
 [files]
-synth = "build/1000/drumlin_fpu/final.v"
+synth = "build/1000/drumlin_fpu_metal/final.v"
 def   = "build/1000/drumlin_fpu_eco/final.def"
 gds   = "build/1000/drumlin_fpu_eco/final.gds"
 
@@ -19,9 +20,9 @@ gds   = "build/1000/drumlin_fpu_eco/final.gds"
 # ---------------------------------------------------------------------------
 
 [frozen]
-start  = "build/1000/drumlin_fpu/final.def"
+start  = "build/1000/drumlin_fpu_metal/final.def"
 keep   = ["clock_tree", "logic", "pin_order", "outline"]
-reason = "the revision moves the store pins and repairs data paths only; lanes, clock tree, logic, pin order and outline are those of the base"
+reason = "the revision moves the store pins and repairs data paths only; lanes, clock tree, logic, pin order and outline are those of the metal-only revision"
 
 # Instances added or moved, counted from the base
 [[goal]]
