@@ -47,8 +47,10 @@ ECO_START_STAMP   = $(CURDIR)/build/1000/drumlin_fpu_metal/metal.sha256
 ECO_START_FILES   = final-metal
 
 # The metal-only revision and the own checks of the spares and of the
-# revision
+# revision. Its patched sources serve the chip-top revision's design
+# description too.
 GRADE_REVISIONS  := final-metal
+GRADE_SOURCES    := metal-sources
 METAL_SIGNOFF    := signoff/drumlin_fpu_1000_metal.toml
 GRADE_OWN_CHECKS := spares-lane spares-top spares-metal masks-metal scan-metal xstate-metal metal-flat-slow \
                     metal-flat-fast metal-flat-ideal

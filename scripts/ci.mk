@@ -99,7 +99,7 @@ ci-signoff-top:
 # The revision's configuration: its lock and design checks
 CI_ECO_CHECKS := lock,design
 
-ci-signoff-eco:
+ci-signoff-eco: $(GRADE_SOURCES)
 	@mkdir -p $(CI_DIR)
 	$(call ci_signoff,$(ECO_SIGNOFF),--only $(CI_ECO_CHECKS) -j $(CI_SIGNOFF_JOBS),ci_eco)
 

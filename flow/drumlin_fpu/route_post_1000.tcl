@@ -49,14 +49,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Hold is padded at the clock tree step alone. With the spare groups in
 # place sign-off read one scan path, u_load.lane_data[136] to
-# u_issue.gen_lane[0].addr_c[5]/SI, 8.2 ps short at FF on the routed wires.
-# The repair's own hold step put 954 buffers on the 20 ends that this
-# session reads under 5 ps and routed 1,630 nets again, so each such end
-# gets a short chain of buffers before its pin instead, one for each 7 ps
-# it lacks. Those ends are load return inputs under the session's extra
-# input margin and one scan input. The scan path that sign-off read short
-# is not among them: this session reads it over 5 ps. It met at sign-off
-# once the 50 nets were routed again.
+# u_issue.gen_lane[0].addr_c[5]/SI, 8.2 ps short at FF on the routed wires,
+# where this session reads 1.4 ps short. The repair's own hold step put 954
+# buffers on the 20 ends that this session reads under 5 ps and routed
+# 1,630 nets again, so each such end gets a short chain of buffers before
+# its pin instead, one for each 7 ps it lacks. The other ends are load
+# return inputs under the session's extra input margin and one scan input.
 set hold_margin 5.0
 set hold_step   7.0
 set hold_cells  0
