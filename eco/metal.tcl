@@ -21,6 +21,15 @@ read_db $::env(METAL_BASE_DB)
 set block [ord::get_db_block]
 source $::env(METAL_EDITS)
 
+proc metal::output {pins} {
+  foreach pin {Y H L} {
+    if {[dict exists $pins $pin]} {
+      return [dict get $pins $pin]
+    }
+  }
+  utl::error FLW 8108 "A patch gate has no output pin among Y, H and L."
+}
+
 proc metal::centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -74,8 +83,7 @@ foreach input $metal::inputs {
 }
 
 # Outputs: a new net for each, and the register's D pin moved onto it
-set target_x 0
-set target_y 0
+set places [dict create]
 foreach output $metal::outputs {
   lassign $output bit kind target
   set register [metal::find_inst $block $target]
@@ -86,12 +94,8 @@ foreach output $metal::outputs {
   $d connect $net
   dict set nets $bit $net
   dict set changed [$net getName] 1
-  lassign [metal::centre $register] x y
-  incr target_x $x
-  incr target_y $y
+  dict set places net:$bit [metal::centre $register]
 }
-set target_x [expr {$target_x / [llength $metal::outputs]}]
-set target_y [expr {$target_y / [llength $metal::outputs]}]
 
 # Internal nets of the patch
 foreach gate $metal::gates {
@@ -136,14 +140,74 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each gate, in the patch's order, takes the free spare of its type that is
-# nearest to the registers the patch feeds
-set report [open $::env(METAL_OUT)/spares.txt w]
+# Gates are taken from the outputs back to the inputs. Each takes the free
+# spare of its type nearest to the mean place of its loads, the registers
+# or the spares already taken, so that every net of the patch stays short.
+# Taken in the patch's order, the first gates used up the spares beside the
+# registers, and the last stage's nets ran 50 um and more to other groups
+# with 0.45 ns of slew at SS.
+set loads [dict create]
 foreach gate $metal::gates {
+  lassign $gate name type pins
+  foreach {pin net} $pins {
+    if {$pin ni {Y H L}} {
+      dict lappend loads $net $name
+    }
+  }
+}
+set order {}
+set pending $metal::gates
+while {[llength $pending] > 0} {
+  set left {}
+  set ready 0
+  foreach gate $pending {
+    lassign $gate name type pins
+    set output [metal::output $pins]
+    set waiting 0
+    if {[dict exists $loads $output]} {
+      foreach load [dict get $loads $output] {
+        if {[lsearch -exact -index 0 $order $load] < 0} {
+          set waiting 1
+        }
+      }
+    }
+    if {$waiting} {
+      lappend left $gate
+    } else {
+      lappend order $gate
+      incr ready
+    }
+  }
+  if {$ready == 0} {
+    utl::error FLW 8107 "The patch has a loop among its gates."
+  }
+  set pending $left
+}
+
+set report [open $::env(METAL_OUT)/spares.txt w]
+foreach gate $order {
   lassign $gate name type pins
   if {![dict exists $spares $type] || [llength [dict get $spares $type]] == 0} {
     utl::error FLW 8103 "No free spare $type for patch gate $name."
   }
+  set output [metal::output $pins]
+  set points {}
+  if {[dict exists $places net:$output]} {
+    lappend points [dict get $places net:$output]
+  }
+  if {[dict exists $loads $output]} {
+    foreach load [dict get $loads $output] {
+      lappend points [dict get $places gate:$load]
+    }
+  }
+  set target_x 0
+  set target_y 0
+  foreach point $points {
+    incr target_x [lindex $point 0]
+    incr target_y [lindex $point 1]
+  }
+  set target_x [expr {$target_x / [llength $points]}]
+  set target_y [expr {$target_y / [llength $points]}]
   set best ""
   set best_distance 0
   foreach inst [dict get $spares $type] {
@@ -179,7 +243,8 @@ foreach gate $metal::gates {
       utl::error FLW 8105 "Pin [$iterm getName] of [$best getName] is left on its tie net."
     }
   }
-  puts $report [format "%-8s %-8s %-20s %6.1f um from the registers" $name $type [$best getName] \
+  dict set places gate:$name [metal::centre $best]
+  puts $report [format "%-8s %-8s %-20s %6.1f um from its loads" $name $type [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 close $report
