@@ -500,3 +500,53 @@ DR-G11  low      Section 19.1's inside figures leave    Section 19.1 names both 
                  and the clock-path derate: on
                  ``st_ready`` 453.2 ps remain, not 547.
 ======= ======== ====================================== ====================================== ===========================================
+
+6 Review of the spare cells and the metal-only revision
+=======================================================
+
+The spare cells of the 1.0 GHz grade (specification, section 20) and the
+metal-only revision that adds the ID register on them (section 19.6) were
+reviewed from the plan before they were built, by working the change
+through the APB unit, the clock tree step, the sign-off checks and the
+testbench. The review found these sound: the ID register needs no new
+flip-flop and no round trip to the core domain, so a read of it has no wait
+state, in core reset too, and a minimal patch of 8 to 10 two-input spares
+would route 45 to 60 nets, well inside the limit of 300. V1 reaches the
+spares' M1 pins, a group takes about 4 to 5 um of one row, and neither the
+scan chains nor the chip-top revision's budget of 1,500 instances is
+affected. The build differed in the size of the patch, which took 23 gates
+because its decode is made from the ports and not from the base's own
+decode, and routed 58 nets once 14 nearby nets were released (run 33). The
+table lists the findings, what was done and the run that covers each.
+
+======= ======== ====================================== ====================================== ===========================================
+ID      Severity Failing case                           Fix                                    Covered by
+======= ======== ====================================== ====================================== ===========================================
+DR-M1   high     Every spare was to be dont_touch, the  Spare flip-flops are not dont_touch.   Run 31: the clock tree step of lane and top
+                 flip-flops included. The clock tree    Each is clocked from the leaf of its   with spares, and the own checks
+                 step stops at a dont_touch flip-flop   region's clock (``clk``, or            ``spares-lane`` and ``spares-top``, which
+                 (ODB-0370), and a flip-flop freed      ``apb_pclk`` beside the APB            list each flop's clock (37 on ``clk`` and 2
+                 later adds a clock sink, which the     registers), has its D input tied low   on ``apb_pclk`` at the top); run 33: frozen
+                 frozen ``clock_tree`` item of the      and stands outside the scan chains     ``clock_tree`` of the metal-only revision
+                 metal-only revision refuses.           (specification, section 20.1).
+DR-M2   medium   The chip-top revision kept the base's  The chip-top revision starts from the  Sign-off of ``drumlin_fpu_1000_eco``
+                 design description and stood on the    metal-only revision and takes its      (``bench``, ``gatesim``, ``rtl``, ``equiv``
+                 base, so it would lose the ID register design description and final netlist   and ``frozen``) in the sign-off run
+                 of the metal-only revision while its   (section 19.6).
+                 checks still passed against the base's
+                 register map.
+DR-M3   medium   A sentence of the plan moved the       Sentence struck. The shared script     Own check ``defs-900`` (the 900 MHz DEF
+                 revision's hold policy into the        stays as it is.                        files hash as run 30 recorded); hold of the
+                 revision script that both grades                                              1.0 GHz revision at every corner in the
+                 share, which would rebuild the frozen                                         sign-off run
+                 900 MHz revision under another policy.
+DR-M4   medium   With the decode widened for 0x010, a   A write to 0x010 completes with        The patched testbench on the patched RTL
+                 write to 0x010 set MODE, and the       ``apb_pslverr`` and has no effect. The and on the metal-only netlist
+                 testbench still passed.                testbench keeps 0x010 among its        (``gatesim``); the sign-off fault
+                                                        unmapped writes, reads MODE back after ``metal_id_write_decode``, whose mutant
+                                                        them and adds the read of the ID.      fails the testbench's ``apb`` run
+DR-M5   low      The plan's group held a two-input      An AO22 gate with one of the inverters Own checks ``spares-lane`` and
+                 multiplexer and an antenna diode. The  serves as the multiplexer, and a group ``spares-top``, which list each group's
+                 library has no such multiplexer, and   holds no diode (section 20.1).         cell types
+                 the kit has no antenna rules.
+======= ======== ====================================== ====================================== ===========================================

@@ -623,3 +623,43 @@ views belong to that grade alone, and the top of each grade merges and times
 its own lane. A chip that takes the 1.0 GHz grade must read the SLVT
 libraries and GDS of the kit as well.
 
+
+11 Spare cells and the metal-only revision
+==========================================
+
+The 1.0 GHz grade's lane and top hold spare cell groups (specification,
+section 20), so that a functional change can be taped out on metal and
+via masks alone. The 900 MHz grade has none and stays at release 1.1.
+Release 2.1 tapes out the 1.0 GHz base with spares and takes a first
+change on metal, the ID register at APB offset 0x010 (interface
+specification, section 5). The table says which hand-off folder of
+``build/handoff_1000`` goes with each tapeout and what a read of 0x010
+returns in each.
+
+==================================== ================== ================================== ===========================
+Tapeout                              Hand-off folder    Read of 0x010                      Masks
+==================================== ================== ================================== ===========================
+Base with spares                     ``base``           ``apb_pslverr``, read data 0       every mask
+(``drumlin_fpu_1000``)
+Metal-only revision                  ``metal``          0x00000A01, no ``apb_pslverr``     V1, M2, V2, M3, V3, M4,
+(``drumlin_fpu_1000_metal``)                                                               V4, M5 of the base's set
+Chip-top revision                    ``eco``            0x00000A01, no ``apb_pslverr``     every mask (its pins move)
+(``drumlin_fpu_1000_eco``)
+==================================== ================== ================================== ===========================
+
+The lane (``fpu_lane``, folder ``fpu_lane``) is the same in all three. A
+write to 0x010 completes with ``apb_pslverr`` high and has no effect in
+every revision. The ID reads 10 in bits 15:8, the grade in hundreds of
+MHz, and the revision number 1 in bits 7:0.
+
+The metal-only revision keeps every cell of the base with spares, fill
+included, in its place and size. It changes the wires and vias of the
+patch's nets on M2 to M5 and V1 to V4, and leaves M1, M6 to M9 and V5 to
+V9 as they are, which the own check ``masks-metal`` confirms mask by mask
+on the two GDS files. A chip that holds the base with spares takes the
+revision by its eight changed masks alone. Its netlist differs from the
+base's in the rewired spare cells only; its pins, abstract, pin order and
+clock tree are those of the base. The chip-top revision starts from the
+metal-only revision and moves the store pins as in release 2.0, so its
+abstract and constraints differ from the base's as described in section
+2.2.

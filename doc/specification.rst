@@ -356,11 +356,12 @@ The port rules are in the interface specification, section 2.
 ===============
 
 The APB unit in the north channel holds the rounding modes, the sticky flags
-and the status of both threads. A four-phase handshake with 2-flop
-synchronizers runs continuously between the APB and core domains, carrying
-the modes to the core domain and the gathered flags and dropped-return bits
-back. The register map and the rules on wait states and ordering are in the
-interface specification, section 5.
+and the status of both threads, and in some revisions of the 1.0 GHz grade a
+read-only identification register (section 19.6). A four-phase handshake
+with 2-flop synchronizers runs continuously between the APB and core
+domains, carrying the modes to the core domain and the gathered flags and
+dropped-return bits back. The register map and the rules on wait states and
+ordering are in the interface specification, section 5.
 
 10 Resets
 =========
@@ -1047,7 +1048,130 @@ revision (281 instances added or moved in all).
 19.5 Chip-top revision
 ----------------------
 
-The revision of the 1.0 GHz grade is the same ECO on its own base, with the
-revised shares of section 18.1 at 1,000 ps. It holds the same frozen parts
-and the same limit of 1,500 instances added or moved, and is proved equal
-to its own base.
+The revision of the 1.0 GHz grade is the same ECO, with the revised shares
+of section 18.1 at 1,000 ps. It starts from the metal-only revision of
+section 19.6, the grade's latest base, rather than from the routed base. It
+holds the same frozen parts and the same limit of 1,500 instances added or
+moved, counted from that start, and is proved equal to the metal-only
+revision's final netlist.
+
+19.6 Metal-only revision
+------------------------
+
+The metal-only revision ``drumlin_fpu_1000_metal`` adds one function to
+the 1.0 GHz grade, the read-only ID register at offset 0x010 (interface
+specification, section 5). The chip-top revision ``drumlin_fpu_1000_eco``
+has the register as well, because it starts from the metal-only revision
+and takes its design description (section 19.5). The base of either grade
+and the 900 MHz revision leave 0x010 unmapped, so every access to it
+completes with ``apb_pslverr`` high.
+
+The change is made on the top's spare cells (section 20), so it adds no
+flip-flop and keeps the decode small. The decode of a read of 0x010 is
+ORed into the next state of bits 11, 9 and 0 of the registered read data
+and masks the next state of the error register. A write to 0x010 still
+decodes as unmapped, and no other logic of the APB unit changes.
+
+The frozen RTL and the testbench are not edited. The revision's sources are
+copies under ``build/1000/metal_src``, made with the patches in
+``eco/metal``, and its design description names them. The patched
+testbench expects the ID from a read of 0x010, also in core reset and in
+the first APB cycle after each reset, and still expects a write to 0x010 to
+fail and leave MODE unchanged.
+
+20 Spare cells
+==============
+
+The lane and the top of the 1.0 GHz grade hold groups of spare cells, so
+that a later functional change can be made on the metal and via masks
+alone. The 900 MHz grade has none.
+
+20.1 Groups
+-----------
+
+Every group holds the fourteen RVT cells of the following table. The
+library has no two-input multiplexer, so the AO22 gate and one of the
+inverters serve as one. A cell is named ``spare_gNN_KIND``, where NN is the
+group's number in two or three digits and KIND its kind in the table. The
+group's tie nets are ``spare_gNN_lo`` and ``spare_gNN_hi``.
+
+=============== ============================== ======================= ====================
+Kind            Cell                           Inputs                  Output
+=============== ============================== ======================= ====================
+inv0, inv1      ``INVx1_ASAP7_75t_R``          A tied low              Y open
+buf0, buf1      ``BUFx2_ASAP7_75t_R``          A tied low              Y open
+nand0, nand1    ``NAND2x1_ASAP7_75t_R``        A, B tied low           Y open
+nor0, nor1      ``NOR2x1_ASAP7_75t_R``         A, B tied low           Y open
+aoi0            ``AOI21x1_ASAP7_75t_R``        A1, A2, B tied low      Y open
+oai0            ``OAI21x1_ASAP7_75t_R``        A1, A2, B tied low      Y open
+ao0             ``AO22x1_ASAP7_75t_R``         A1, A2, B1, B2 tied low Y open
+dff0            ``DFFHQNx1_ASAP7_75t_R``       D tied low, CLK on a    QN open
+                                               clock leaf
+tiehi           ``TIEHIx1_ASAP7_75t_R``        none                    H on ``spare_gNN_hi``
+tielo           ``TIELOx1_ASAP7_75t_R``        none                    L on ``spare_gNN_lo``
+=============== ============================== ======================= ====================
+
+Every gate input and the flip-flop's D input are tied to the group's
+tie-low net. The tie-high net has no load and is there for a change to
+take. An open output is either unconnected or on a net without a load.
+The gates and tie cells are marked dont_touch, so that no repair sizes,
+buffers or removes them. The flip-flop is not, because the clock tree step
+stops at a dont_touch flip-flop. It is clocked from the local leaf of its
+region's clock (``clk``, or ``apb_pclk`` beside the APB registers), so that
+a change that uses it adds no clock sink, and it is a plain flip-flop
+outside the scan chains. A group holds no antenna diode, since the kit has
+no antenna rules.
+
+20.2 Placement
+--------------
+
+Groups are placed after global placement, on sites chosen among the
+registers so that their number follows the density of the logic. The cells
+of a group start side by side in one row, about 4.9 um long, and the
+detailed placer may move them a few microns apart. Every register must lie
+within the reach of the following table, measured from its centre to the
+centre of the nearest group, which is the mean of its cells' centres.
+Registers are the flip-flops and latches of the level. Clock gates, the
+register-file macros and the spare flip-flops are not counted.
+
+======= ======== ================================================
+Level   Reach    Groups
+======= ======== ================================================
+Lane    20 um    13
+Top     30 um    39 (37 clocked from ``clk``, 2 from ``apb_pclk``)
+======= ======== ================================================
+
+Spares are counted among each level's cells and in its utilization
+(section 14.3).
+
+20.3 Changes on metal
+---------------------
+
+A change made on spares keeps every cell of the base, spares included, with
+its master, place and orientation, and changes wires and vias alone. A
+spare is used when one of its inputs leaves the group's tie-low net or its
+output gains a load, and a tie cell is used when it feeds an input of a
+used spare. The masks that such a change may alter are given in the
+following table.
+
+==================== =========== ===============================================
+Masks                Changed     Reason
+==================== =========== ===============================================
+M1                   never       cell pins and rails
+V1                   may         a spare's M1 pins are reached through V1 from M2
+M2 to M7, V2 to V6   may         signal routing
+V7, M8, V8, M9       never       power grid of the top
+==================== =========== ===============================================
+
+The metal-only revision of section 19.6 is routed on M2 to M5 alone. It
+changes the masks V1, M2, V2, M3, V3, M4, V4 and M5, and holds M1, M6 to
+M9 and V5 to V9. Sign-off's frozen check reads the V1 vias that reach the
+spares' M1 pins as changes of M1, because its layer check counts a via on
+each of its metal layers, net by net. The own check ``masks-metal``
+answers this at the mask level. It compares the revision's GDS with the
+base's mask by mask and fails when a held mask differs.
+
+The own checks ``spares-lane`` and ``spares-top`` check the groups of the
+routed layouts against sections 20.1 and 20.2. The own check
+``spares-metal`` lists the spares that the metal-only revision uses and
+holds every spare to its master and place in the base.

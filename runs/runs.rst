@@ -77,6 +77,12 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 30   lane 1.0     sign-off      +38.8       0          +13.5     \-         0     2,560
 30   top 1.0      sign-off      +89.7       0          +6.1      \-         0     4,236
 30   revision 1.0 sign-off      +83.5       0          +6.1      \-         0     4,260
+31   lane 1.0     sign-off      +42.3       0          +10.7     \-         0     2,579
+31   top 1.0      sign-off      +77.0       0          -8.2      \-         0     4,267
+32   top 1.0      sign-off      +77.0       0          +3.1      \-         \-    \-
+33   metal 1.0    route         \-          \-         \-        \-         12    \-
+33   metal 1.0    route         \-          \-         \-        \-         0     \-
+34   revision 1.0 global route  \-          \-         \-        \-         \-    \-
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -120,6 +126,17 @@ release 2.0: ``--release`` on a clean checkout of commit 976e09b, with the
 figures of run 28 and DEF files equal to run 24's (900 MHz) and run 28's
 (1.0 GHz). Run 30 repeats run 29 on a replacement machine, with the same
 figures.
+
+Runs 31 to 34 were made in the working folder at seven threads on this
+machine, on commit 9afba6f with uncommitted work. Run 31 adds spare cells
+to the 1.0 GHz lane and top, and its top failed only the slack check, on
+one scan hop at FF. Run 32's row is the slack check alone, on the base with
+hold buffer chains on its routed wires. Runs 33 and 34 are the metal-only
+revision (``drumlin_fpu_1000_metal``, level metal 1.0) and the chip-top
+revision started from it. Run 33's rows were built on the base before run
+32, and their DRC figures are the router's violations on the patch's nets
+alone, before and after 14 nearby nets were released. Run 34 stopped in
+global route with 6% of the die over capacity.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
