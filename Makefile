@@ -306,7 +306,7 @@ doc/images/drumlin_fpu$(GRADE_SUFFIX)_eco_route.png: $(ECO_WORK)/drumlin_fpu_eco
 	$(reduce_picture)
 
 doc-images: $(addprefix doc/images/,fpu_lane$(GRADE_SUFFIX)_route.png drumlin_fpu$(GRADE_SUFFIX)_route.png \
-                drumlin_fpu$(GRADE_SUFFIX)_eco_route.png)
+                drumlin_fpu$(GRADE_SUFFIX)_eco_route.png $(if $(METAL_SIGNOFF),drumlin_fpu$(GRADE_SUFFIX)_metal_route.png))
 
 # ---------------------------------------------------------------------------
 # Test inputs

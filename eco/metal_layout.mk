@@ -154,6 +154,10 @@ $(METAL_WORK)/drumlin_fpu_metal_route.png: $(METAL_WORK)/final.def scripts/layou
 	LAYOUT_LEFS="$(METAL_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_image.tcl > $(METAL_WORK)/layout_image_route.log 2>&1
 
+# Reduced copy for the documents, as the Makefile's doc-images makes them
+doc/images/drumlin_fpu$(GRADE_SUFFIX)_metal_route.png: $(METAL_WORK)/drumlin_fpu_metal_route.png
+	$(reduce_picture)
+
 final-metal: $(addprefix $(METAL_WORK)/,final.def final.gds final.v synth.v drumlin_fpu_metal_route.png) \
              metal-sources
 image-metal: $(METAL_WORK)/drumlin_fpu_metal_route.png
