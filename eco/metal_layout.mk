@@ -213,3 +213,23 @@ test-masks:
 	else \
 	    echo "check test-masks FAIL exit status $$status, expected 1 with M1 named"; exit 1; \
 	fi
+
+# Slack of the paths through the patch's gates, setup at SS and hold at FF,
+# on the revision's sign-off netlist and parasitics
+.PHONY: own-metal-patch-slow own-metal-patch-fast
+
+# $(call metal_patch_paths,CHECK,DELAY,LIBS,SPEF)
+define metal_patch_paths
+	$(call own_require,$(FLAT_METAL_OUT)/layout/final.v $(FLAT_METAL_OUT)/parasitics/$(4).spef \
+	    $(METAL_PATCH_DIR)/spares.txt,$(1))
+	PATCH_CHECK=$(1) PATCH_DELAY=$(2) PATCH_LIBS="$(3)" PATCH_NETLIST=$(FLAT_METAL_OUT)/layout/final.v \
+	PATCH_SPEF=$(FLAT_METAL_OUT)/parasitics/$(4).spef PATCH_SDC=$(TOP_SDC) PATCH_SPARES=$(METAL_PATCH_DIR)/spares.txt \
+	PATCH_SOURCE="$(FLAT_METAL_OUT)/layout/final.v with $(4).spef, $(TOP_SDC)" \
+	    $(OWN_TIMER) scripts/patch_paths.tcl
+endef
+
+own-metal-patch-slow:
+	$(call metal_patch_paths,metal-patch-slow,max,$(SS_LIBS) $(LANE_VIEWS)/fpu_lane_slow.lib,SS)
+
+own-metal-patch-fast:
+	$(call metal_patch_paths,metal-patch-fast,min,$(LANE_FF_LIBS) $(LANE_VIEWS)/fpu_lane_fast.lib,FF)

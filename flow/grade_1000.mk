@@ -53,4 +53,4 @@ GRADE_REVISIONS  := final-metal
 GRADE_SOURCES    := metal-sources
 METAL_SIGNOFF    := signoff/drumlin_fpu_1000_metal.toml
 GRADE_OWN_CHECKS := spares-lane spares-top spares-metal masks-metal scan-metal xstate-metal metal-flat-slow \
-                    metal-flat-fast metal-flat-ideal
+                    metal-flat-fast metal-flat-ideal metal-patch-slow metal-patch-fast
