@@ -395,10 +395,10 @@ between driver and pin, with 80.7 ps of slew and +286.8 ps at SS. The
 layout's extra input margin and ideal inputs reach neither sign-off nor the
 hand-off views.
 
-5 Review of the 1.0 GHz grade
+7 Review of the 1.0 GHz grade
 =============================
 
-5.1 The grade's plan
+7.1 The grade's plan
 --------------------
 
 The plan of the 1.0 GHz grade (specification, section 19) was reviewed
@@ -441,7 +441,7 @@ DR-G4   low      The hold excess on ``scan_in[6]`` was  Figures corrected. The e
                  +64.4 ps to about +9 ps.
 ======= ======== ====================================== ====================================== ===========================================
 
-5.2 The grade's closure plan
+7.2 The grade's closure plan
 ----------------------------
 
 The closure plan (specification, section 19) was reviewed once, on the
@@ -501,7 +501,7 @@ DR-G11  low      Section 19.1's inside figures leave    Section 19.1 names both 
                  ``st_ready`` 453.2 ps remain, not 547.
 ======= ======== ====================================== ====================================== ===========================================
 
-6 Review of the spare cells and the metal-only revision
+8 Review of the spare cells and the metal-only revision
 =======================================================
 
 The spare cells of the 1.0 GHz grade (specification, section 20) and the

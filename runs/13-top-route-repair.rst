@@ -18,14 +18,9 @@ Detailed routing then stopped after four rounds with 298 violations, 261 of
 them in the 20 um square at x = 360 to 380 um, y = 140 to 160 um. That is
 the east channel at the upper end of the store output band, where every
 output wire of the band's upper half crosses on its way north to its pin.
-Most were end-of-line and spacing faults on M2 and M3.
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 298 violations are left after 4 rounds; this call does not
-                      close the route.
-   [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1902 to 1055 in
-                   16 passes).
+Most were end-of-line and spacing faults on M2 and M3. The router's log
+said that the count fell too slowly to reach 0 (1,902 to 1,055 in 16
+passes); its lines stand in the implementation tools' README, section 7.
 
 On a copy of that database the 179 nets named in the router's report lost
 their wires, kept their guides and were routed again in one further call,

@@ -53,7 +53,9 @@ SLVT fillers included, as the chip-top revision already did.
 .. code-block:: text
 
    [INFO FLW-7711] Placed 39 spare groups of 14 cells, every register within 24.0 um of a site.
-   [ERROR DPL-0050] No fillers found for SLVTN.
+
+The fill step's error, that no filler was found for SLVT cells, stands in
+the implementation tools' README, section 7.
 
 The whole sign-off of the top then failed only its slack check, on one
 scan hop at FF:

@@ -21,12 +21,12 @@ Repair's own hold step
 
 The first try added the repair's own hold step there (``repair_timing
 -hold -hold_margin 5``). It found 20 ends and buffered them far beyond
-their need, and 1,630 nets were routed again:
+their need with 954 hold buffers (the repair's lines stand in the
+implementation tools' README, section 7), and 1,630 nets were routed
+again:
 
 .. code-block:: text
 
-   [INFO RSZ-0046] Found 20 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 954 hold buffers.
    [INFO FLW-7903] Slew and hold repair on routed wires: 1630 nets routed again.
 
 The chip-top revision built on this base then stopped in global route (run

@@ -39,11 +39,11 @@ Held route
 The first route took the wires of the 44 nets whose pins changed and
 routed only those, on M2 to M5, with every other wire held. It left 12
 violations on the patch's nets, end-of-line spacing against held wires
-where a spare's pins were walled in, and the stage failed:
+where a spare's pins were walled in (the router's own line stands in the
+implementation tools' README, section 7), and the stage failed:
 
 .. code-block:: text
 
-   [INFO DRT-9984] Why: pins are walled in (DRT-9911). Cure: move these cells, or free what walls them in.
    [INFO FLW-8117] 12 violations on the patch's nets.
    [ERROR FLW-8116] 12 violations (in .../patch/routed.def.drc.rpt) and 0 nets open or off their layers.
 

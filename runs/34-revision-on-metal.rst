@@ -17,14 +17,9 @@ Cause
 =====
 
 The first build stopped in the revision's global route with 6% of the die
-over capacity:
-
-.. code-block:: text
-
-   [INFO RSZ-9972] Found 9785 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 12903 buffers in 11529 nets.
-   [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 624% near (367.1, 66.1) um. ...
-   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+over capacity, up to 624% near (367.1, 66.1) um, after the repair had put
+12,903 buffers on 11,529 nets, 9,785 of them nets into or over the lanes
+(the tools' lines stand in the implementation tools' README, section 7).
 
 The metal-only revision's database is written from its routed DEF. A DEF
 does not carry the settings that the router keeps in its database, among
