@@ -118,9 +118,9 @@ buffer halfway (run 17's layout before the port buffers) the trial read:
 
 .. code-block:: text
 
-   pins unmoved  GRT-9010 39 gcell edges exceed the adjusted capacity by 39 tracks
+   pins unmoved  39 gcell edges over the adjusted capacity by 39 tracks
                  worst slack max 41.96 (cmp_thread), st_ready 75.0
-   pins moved    GRT-9010 64 gcell edges exceed the adjusted capacity by 64 tracks
+   pins moved    64 gcell edges over the adjusted capacity by 64 tracks
                  worst slack max 5.42 (cmp_thread), st_ready 68.6
 
 The revision itself (specification, section 18) was then built on the kept

@@ -26,15 +26,15 @@ trial 2 on the 25 ps one.
 .. code-block:: text
 
    trial 1  FLW-8004  Slew repair on global routes: 1927 nets changed and lose their wires, 3687 so far.
-            DRT-0199  Number of violations = 13345, 3552, 2143, 1857, 1776, 1401, 1283
-            DRT-9984  Why: the count falls too slowly to reach 0 (1766 to 1401 in 16 passes).
+            router    violations 13345, 3552, 2143, 1857, 1776, 1401, 1283
             FLW-7902  1037 nets are still in violation after 3 reroutes.
-   trial 2  GRT-0752  Incremental routing of 207 nets left an overflow of 1918.
-            DRT-0199  Number of violations = 11150, 7307, 6256, 5702, 4993, 4532, 4318, 4632
+   trial 2  router    incremental global route of 207 nets, overflow 1918
+            router    violations 11150, 7307, 6256, 5702, 4993, 4532, 4318, 4632
             FLW-7902  1780 nets are still in violation after 3 reroutes.
-   trial 3  DRT-9985  3127 violations are left. The router starts again from these wires.
-            DRT-9984  Why: the count falls too slowly to reach 0 in the time that is left
-                      (3127, 2832 and 2722 after the last starts; at this pace 2999 s more are wanted).
+   trial 3  router    violations 3127, 2832, 2722 after its last new starts
+
+The router's own lines of these trials, with its reasons for stopping,
+stand in the implementation tools' README, section 7.
 
 The router's reroutes of the nets left in violation did nothing after the
 first call of each trial, since the router rests once two starts end on the
@@ -75,7 +75,7 @@ put 137 hold buffers on 101 endpoints that the routed base held by 15.6 ps
 or more (design review, DR-37). That took the setup slack of ``scan_in[6]``
 from +65.8 to +8.3 ps, and sign-off's slack check (``--only
 slack,electrical``) read +5.7 ps. At 0 ps the repair still padded the
-endpoints that meet hold narrowly (RSZ-9495), so the revision now repairs
+endpoints that meet hold narrowly, so the revision now repairs
 to just below 0 ps. It then added 39 instances and moved one, and
 sign-off's slack check read +54.9 ps of setup and +10.5 ps of hold.
 
@@ -84,7 +84,7 @@ sign-off's slack check read +54.9 ps of setup and +10.5 ps of hold.
    margin 15 ps     FLW-8003  Instances added 166, moved 63, removed 0.   nets changed 2,851
                     slack     setup_slack_ns=0.005709 hold_slack_ns=0.011357
    margin -0.1 ps   FLW-8003  Instances added 39, moved 1, removed 0.     nets changed 1,700
-                    DRT-0199  Number of violations = 24428, 44421, 15774, 3894, 1826, ... 0
+                    router    violations 24428, 44421, 15774, 3894, 1826, ... 0
                     slack     setup_slack_ns=0.054906 hold_slack_ns=0.01045
                     frozen    4 of 4 items passed, nets_rerouted 21981
 
