@@ -130,6 +130,17 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     incr registers
 }
+# FLAT_ARRIVALS names a file that receives every register's arrival, for
+# the skew report (scripts/skew_report.py)
+if {[info exists ::env(FLAT_ARRIVALS)]} {
+    set stream [open $::env(FLAT_ARRIVALS) w]
+    dict for {clock entries} $arrivals {
+        foreach entry $entries {
+            puts $stream [format "%s %.3f %s" $clock [lindex $entry 0] [lindex $entry 1]]
+        }
+    }
+    close $stream
+}
 if {[llength $macro_arrivals]} {
     puts [format "macros     %6d clock pins from %.1f to %.1f ps, not judged" [llength $macro_arrivals] \
               [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]

@@ -182,6 +182,18 @@ own-flat-slow:
 own-flat-fast:
 	$(call own_flat,flat-fast,fast,$(LANE_FF_LIBS),$(FLAT_TOP_OUT),$(FLAT_LANE_SPEF_FF),$(TOP_SDC),FF)
 
+# Where the skew at SS comes from: the flat setup session at the slow corner
+# writes every register's arrival, and skew_report.py splits them into the
+# load return branch, the lanes and the top's other registers. A report,
+# not a check: it judges nothing.
+SKEW_DIR := $(OWN_DIR)/skew-report
+skew-report:
+	@mkdir -p $(SKEW_DIR)
+	@$(MAKE) --no-print-directory own-flat-slow FLAT_OPTIONS=FLAT_ARRIVALS=$(abspath $(SKEW_DIR))/arrivals.txt \
+	    > $(SKEW_DIR)/flat-slow.log 2>&1 || { tail -n 5 $(SKEW_DIR)/flat-slow.log; exit 1; }
+	python3 scripts/skew_report.py $(SKEW_DIR)/arrivals.txt > $(SKEW_DIR)/report.txt; status=$$?; cat $(SKEW_DIR)/report.txt; exit $$status
+.PHONY: skew-report
+
 # Hold with ideal data inputs, no driving cell and a 0 ps transition, which
 # bounds every driver the chip can put on a pin, at each corner in both
 # modes. The check passes when all six runs pass.
