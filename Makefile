@@ -296,10 +296,10 @@ define reduce_picture
 	convert $< -resize 600x600 -colors 64 $@
 endef
 
-doc/images/fpu_lane$(GRADE_SUFFIX)_route.png: $(BUILD)/fpu_lane/fpu_lane_route.png
+doc/images/fpu_lane$(GRADE_SUFFIX)_route.png: $(LANE_WORK)/fpu_lane_route.png
 	$(reduce_picture)
 
-doc/images/drumlin_fpu$(GRADE_SUFFIX)_route.png: $(BUILD)/drumlin_fpu/drumlin_fpu_route.png
+doc/images/drumlin_fpu$(GRADE_SUFFIX)_route.png: $(TOP_WORK)/drumlin_fpu_route.png
 	$(reduce_picture)
 
 doc/images/drumlin_fpu$(GRADE_SUFFIX)_eco_route.png: $(ECO_WORK)/drumlin_fpu_eco_route.png
