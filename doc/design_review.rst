@@ -516,7 +516,9 @@ spares' M1 pins, a group takes about 4 to 5 um of one row, and neither the
 scan chains nor the chip-top revision's budget of 1,500 instances is
 affected. The build differed in the size of the patch, which took 23 gates
 because its decode is made from the ports and not from the base's own
-decode, and routed 58 nets once 14 nearby nets were released (run 33). The
+decode, and routed 58 nets once 14 nearby nets were released (run 33).
+With its gates mapped from the outputs back, each nearest its loads, it
+routes 81 nets, 45 of the patch and 36 released (runs 35 and 36). The
 table lists the findings, what was done and the run that covers each.
 
 ======= ======== ====================================== ====================================== ===========================================

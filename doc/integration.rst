@@ -608,15 +608,17 @@ SLVT cells                     none                       ``st_ready``'s port bu
                                                           port buffer
 ============================== ========================== ==========================
 
-At sign-off the 1.0 GHz base had +89.7 ps of setup at SS and +6.1 ps of
-hold at FF, and the revision +83.5 ps and +6.1 ps, at 1,000 ps (run 28, a
-clean-checkout sign-off of both grades, and again in the release run of
-release 2.0, commit 976e09b, run 29). Timed flat across both levels,
-each had +38.8 ps of setup, inside the lanes, and +6.1 ps of hold, also
-with ideal data inputs, and at most 73.3 ps of clock skew. The lane alone
-had +38.8 ps and +13.5 ps. The top's power is 337.4 mW at TT on the
-workload with the register-file estimates, against 308.6 mW at 900 MHz,
-and its static drop 1.60% on VDD and 1.35% on VSS.
+In release 2.1 the 1.0 GHz base with spares had +77.0 ps of setup at SS
+and +3.1 ps of hold at FF at 1,000 ps, the metal-only revision the same,
+and the chip-top revision +68.4 ps and +2.3 ps (run 36, a
+clean-checkout sign-off of both grades). Timed flat across both levels,
+the base and the metal-only revision had +42.3 ps of setup, inside the
+lanes, +3.1 ps of hold, also with ideal data inputs, and 68.6 ps of clock
+skew at SS; the chip-top revision +42.3 ps, +2.2 ps and 64.7 ps. The lane alone had +42.3 ps
+and +10.7 ps. The top's power is 337.7 mW at TT on the workload with the
+register-file estimates, against 308.6 mW at 900 MHz, and its static drop
+1.60% on VDD and 1.35% on VSS. Release 2.0's base had +89.7 ps and
++6.1 ps (run 28); the README compares the two.
 
 The 1.0 GHz grade's lane is its own layout, so its GDS, abstract and timing
 views belong to that grade alone, and the top of each grade merges and times
@@ -646,6 +648,12 @@ Metal-only revision                  ``metal``          0x00000A01, no ``apb_psl
 Chip-top revision                    ``eco``            0x00000A01, no ``apb_pslverr``     every mask (its pins move)
 (``drumlin_fpu_1000_eco``)
 ==================================== ================== ================================== ===========================
+
+The metal-only revision takes 23 of the top's 546 spares (7 inverters,
+8 NAND2 and 8 NOR2 gates) and leaves 523 of them, and every lane spare,
+for a later change (run 36). Spare cells are ordinary cells in the
+hand-off netlists, named ``spare_gNN_KIND``, with inputs on the group's
+tie-low net and outputs unloaded unless a revision uses them.
 
 The lane (``fpu_lane``, folder ``fpu_lane``) is the same in all three. A
 write to 0x010 completes with ``apb_pslverr`` high and has no effect in

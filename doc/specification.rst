@@ -1038,12 +1038,17 @@ the flow's own repair is left out and setup is repaired by
 tree has skew on purpose, and ignores a hold margin, so the hold buffers it
 adds are taken out again (259 in run 26's last build). The slew and load
 repair of that stage follows them, and a second one on the routed wires
-mends what the global routes read short. The top then has 1,958 hold
-buffers, against 4,941 in release 1.1, and ``st_ready``'s worst path
-gained 38 ps when the global route's buffers were taken out. The chip-top
-revision's script, shared with the 900 MHz grade, repairs hold to just
-below 0 ps on the global routes, and puts 249 hold buffers back into the
-revision (281 instances added or moved in all).
+mends what the global routes read short. The top then had 1,958 hold
+buffers in release 2.0 (run 28), against 4,941 in release 1.1, and
+``st_ready``'s worst path gained 38 ps when the global route's buffers
+were taken out. With spares the top has 1,946 (run 36). Of these, 25 are
+put on the routed wires: every end under 5 ps of hold at FF on the
+extracted routes gets a chain of ``BUFx2`` cells before its pin, one for
+each 7 ps it lacks (run 32). The chip-top revision's script, shared with
+the 900 MHz grade, repairs hold to just below 0 ps on the global routes,
+and puts hold buffers back into the revision that its base leaves out
+(281 instances added or moved in all in release 2.0, 623 on
+the metal-only revision in run 36).
 
 19.5 Chip-top revision
 ----------------------
@@ -1134,12 +1139,13 @@ centre of the nearest group, which is the mean of its cells' centres.
 Registers are the flip-flops and latches of the level. Clock gates, the
 register-file macros and the spare flip-flops are not counted.
 
-======= ======== ================================================
-Level   Reach    Groups
-======= ======== ================================================
-Lane    20 um    13
-Top     30 um    39 (37 clocked from ``clk``, 2 from ``apb_pclk``)
-======= ======== ================================================
+======= ======== ================================================ ==========================
+Level   Reach    Groups                                           Farthest register (run 36)
+======= ======== ================================================ ==========================
+Lane    20 um    13 (182 cells)                                   16.1 um
+Top     30 um    39 (546 cells; 37 clocked from ``clk``, 2 from   24.3 um
+                 ``apb_pclk``)
+======= ======== ================================================ ==========================
 
 Spares are counted among each level's cells and in its utilization
 (section 14.3).
@@ -1163,7 +1169,10 @@ M2 to M7, V2 to V6   may         signal routing
 V7, M8, V8, M9       never       power grid of the top
 ==================== =========== ===============================================
 
-The metal-only revision of section 19.6 is routed on M2 to M5 alone. It
+The metal-only revision of section 19.6 takes 23 of the top's 546 spares
+(7 inverters, 8 NAND2 and 8 NOR2 gates) and leaves 523 of them and every
+lane spare free. It routes 81 nets again, the 45 of the patch and 36
+neighbours released for them (run 36). It is routed on M2 to M5 alone. It
 changes the masks V1, M2, V2, M3, V3, M4, V4 and M5, and holds M1, M6 to
 M9 and V5 to V9. Sign-off's frozen check reads the V1 vias that reach the
 spares' M1 pins as changes of M1, because its layer check counts a via on

@@ -83,6 +83,15 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 33   metal 1.0    route         \-          \-         \-        \-         12    \-
 33   metal 1.0    route         \-          \-         \-        \-         0     \-
 34   revision 1.0 global route  \-          \-         \-        \-         \-    \-
+35   metal 1.0    sign-off      \-          \-         \-        \-         \-    \-
+35   revision 1.0 sign-off      \-          \-         \-        \-         \-    \-
+36   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+36   top          sign-off      +64.4       0          +10.1     \-         0     4,487
+36   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
+36   lane 1.0     sign-off      +42.3       0          +10.7     \-         0     2,579
+36   top 1.0      sign-off      +77.0       0          +3.1      \-         0     4,268
+36   metal 1.0    sign-off      +77.0       0          +3.1      \-         0     4,268
+36   revision 1.0 sign-off      +68.4       0          +2.3      \-         0     4,298
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -137,6 +146,14 @@ revision started from it. Run 33's rows were built on the base before run
 32, and their DRC figures are the router's violations on the patch's nets
 alone, before and after 14 nearby nets were released. Run 34 stopped in
 global route with 6% of the die over capacity.
+
+Run 35 is a series of ``--only`` sign-off runs of the metal-only and
+chip-top revisions in the working folder; its rows give no figures, and
+its record gives the checks. Run 36 is the sign-off of both grades from a
+clean checkout of commit 8cc591d, with ``--record``; its 1.0 GHz chip-top
+revision failed the grid check, and its row gives the revision rebuilt
+and signed off again in the same folder after commit 0a32560. Its hold
+figures are at FF, the worst corner of every level.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.

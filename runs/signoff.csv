@@ -16,35 +16,51 @@ drumlin_fpu,timed_endpoints,27972
 drumlin_fpu,wire_length_um,587453
 drumlin_fpu_1000,bench_fma_per_cycle,8
 drumlin_fpu_1000,bench_thread1_fma_per_cycle,6.566
-drumlin_fpu_1000,cell_area_um2,4235.75
+drumlin_fpu_1000,cell_area_um2,4268.38
 drumlin_fpu_1000,core_area_um2,77255.8
 drumlin_fpu_1000,die_area_um2,77571.4
 drumlin_fpu_1000,excepted_endpoints,148
 drumlin_fpu_1000,exceptions,9
-drumlin_fpu_1000,hold_slack_ns,0.006131
+drumlin_fpu_1000,hold_slack_ns,0.003113
 drumlin_fpu_1000,max_delays_ns,33
 drumlin_fpu_1000,period_ns,1
-drumlin_fpu_1000,power_mw,337.425
-drumlin_fpu_1000,setup_slack_ns,0.089653
+drumlin_fpu_1000,power_mw,337.706
+drumlin_fpu_1000,setup_slack_ns,0.077009
 drumlin_fpu_1000,synth_cells,17476
 drumlin_fpu_1000,timed_endpoints,27972
-drumlin_fpu_1000,wire_length_um,572849
+drumlin_fpu_1000,wire_length_um,580636
 drumlin_fpu_1000_eco,bench_fma_per_cycle,8
 drumlin_fpu_1000_eco,bench_thread1_fma_per_cycle,6.566
-drumlin_fpu_1000_eco,cell_area_um2,4260.06
+drumlin_fpu_1000_eco,cell_area_um2,4298.42
 drumlin_fpu_1000_eco,core_area_um2,77255.8
 drumlin_fpu_1000_eco,die_area_um2,77571.4
-drumlin_fpu_1000_eco,eco_instances,281
+drumlin_fpu_1000_eco,eco_instances,623
 drumlin_fpu_1000_eco,excepted_endpoints,148
 drumlin_fpu_1000_eco,exceptions,9
-drumlin_fpu_1000_eco,hold_slack_ns,0.006119
+drumlin_fpu_1000_eco,hold_slack_ns,0.002285
 drumlin_fpu_1000_eco,max_delays_ns,33
 drumlin_fpu_1000_eco,period_ns,1
-drumlin_fpu_1000_eco,power_mw,337.245
-drumlin_fpu_1000_eco,setup_slack_ns,0.08352
-drumlin_fpu_1000_eco,synth_cells,25738
-drumlin_fpu_1000_eco,timed_endpoints,27972
-drumlin_fpu_1000_eco,wire_length_um,571362
+drumlin_fpu_1000_eco,power_mw,337.608
+drumlin_fpu_1000_eco,setup_slack_ns,0.068397
+drumlin_fpu_1000_eco,synth_cells,26208
+drumlin_fpu_1000_eco,timed_endpoints,27976
+drumlin_fpu_1000_eco,wire_length_um,576724
+drumlin_fpu_1000_metal,bench_fma_per_cycle,8
+drumlin_fpu_1000_metal,bench_thread1_fma_per_cycle,6.566
+drumlin_fpu_1000_metal,cell_area_um2,4268.38
+drumlin_fpu_1000_metal,core_area_um2,77255.8
+drumlin_fpu_1000_metal,die_area_um2,77571.4
+drumlin_fpu_1000_metal,excepted_endpoints,148
+drumlin_fpu_1000_metal,exceptions,9
+drumlin_fpu_1000_metal,hold_slack_ns,0.003113
+drumlin_fpu_1000_metal,max_delays_ns,33
+drumlin_fpu_1000_metal,metal_only_cells,0
+drumlin_fpu_1000_metal,period_ns,1
+drumlin_fpu_1000_metal,power_mw,337.709
+drumlin_fpu_1000_metal,setup_slack_ns,0.077009
+drumlin_fpu_1000_metal,synth_cells,17658
+drumlin_fpu_1000_metal,timed_endpoints,27976
+drumlin_fpu_1000_metal,wire_length_um,581973
 drumlin_fpu_eco,bench_fma_per_cycle,8
 drumlin_fpu_eco,bench_thread1_fma_per_cycle,6.522
 drumlin_fpu_eco,cell_area_um2,4489.49
@@ -73,15 +89,15 @@ fpu_lane,setup_slack_ns,0.069752
 fpu_lane,synth_cells,14491
 fpu_lane,timed_endpoints,10470
 fpu_lane,wire_length_um,109952
-fpu_lane_1000,cell_area_um2,2560.34
+fpu_lane_1000,cell_area_um2,2579.19
 fpu_lane_1000,core_area_um2,6296.9
 fpu_lane_1000,die_area_um2,7001.17
 fpu_lane_1000,excepted_endpoints,0
 fpu_lane_1000,exceptions,1
-fpu_lane_1000,hold_slack_ns,0.013477
+fpu_lane_1000,hold_slack_ns,0.010684
 fpu_lane_1000,period_ns,1
-fpu_lane_1000,power_mw,39.8865
-fpu_lane_1000,setup_slack_ns,0.038787
+fpu_lane_1000,power_mw,39.9097
+fpu_lane_1000,setup_slack_ns,0.042316
 fpu_lane_1000,synth_cells,14601
 fpu_lane_1000,timed_endpoints,10470
-fpu_lane_1000,wire_length_um,107790
+fpu_lane_1000,wire_length_um,107515
