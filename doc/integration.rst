@@ -603,9 +603,11 @@ Sign-off configurations        ``fpu_lane``,              ``fpu_lane_1000``,
 Constraints                    ``drumlin_fpu.sdc``,       ``drumlin_fpu_1000.sdc``,
                                ``drumlin_fpu_eco.sdc``    ``drumlin_fpu_1000_eco.sdc``
 SLVT cells                     none                       ``st_ready``'s port buffer
-                                                          and relay; SLVT fillers
-                                                          beside the revision's moved
-                                                          port buffer
+                                                          and relay; one slew buffer
+                                                          (``load_slew11115``, run
+                                                          36); SLVT fillers beside
+                                                          the revision's moved port
+                                                          buffer
 ============================== ========================== ==========================
 
 In release 2.1 the 1.0 GHz base with spares had +77.0 ps of setup at SS

@@ -1012,7 +1012,11 @@ repairs, so the chip-top revision's pin move takes the port buffer alone.
 The base's fill and decap cells are RVT and LVT. The revision's fill
 takes SLVT fillers beside the moved port buffer, where the router's filler
 placement needs them. The lane has no SLVT cell, and the top has two among
-about 26,000 logic cells, far under the 25% of each level. The own check ``vt-top`` counts them. At FF the two cells bring
+about 26,000 logic cells, far under the 25% of each level. The own check ``vt-top`` counts them. The base with spares
+has a third (run 36): the repair on routed wires
+(``route_post_1000.tcl``), which does not apply the list of cells to
+leave out, put one ``HB1xp67`` slew buffer in SLVT, a deviation from this
+section that is listed open in the README. At FF the two cells bring
 ``st_ready`` earlier to the store registers' enables, and its hold there
 rests on the buffers that the clock tree step puts on the enable tree.
 
