@@ -409,11 +409,11 @@ and the run that covers each.
 ID      Severity Failing case                           Fix                                    Covered by
 ======= ======== ====================================== ====================================== ===========================================
 DR-G1   high     An RTL or shared-script change made    The 900 MHz grade is frozen at         Run 26: the 900 MHz stamps hash as at
-                 for 1.0 GHz rebuilds the 900 MHz       release 1.1. The 1.0 GHz grade's       release 1.1. Open: the release run of
-                 lanes, clock tree and base, so the     settings stand in files of its own,    both grades, in which the 900 MHz lane,
-                 900 MHz revision no longer stands on   and an RTL change would be a patch     base and revision DEF files must equal
-                 the base that the chip top holds.      applied to a copy for the 1.0 GHz      run 24's
-                 Against release 1.1's base it changes  build alone (none was needed).
+                 for 1.0 GHz rebuilds the 900 MHz       release 1.1. The 1.0 GHz grade's       release 1.1. Runs 28 and 29: the 900 MHz
+                 lanes, clock tree and base, so the     settings stand in files of its own,    lane, base and revision DEF files equal
+                 900 MHz revision no longer stands on   and an RTL change would be a patch     run 24's; runs 30, 36 and 37: they hash
+                 the base that the chip top holds.      applied to a copy for the 1.0 GHz      as run 30 recorded (own check
+                 Against release 1.1's base it changes  build alone (none was needed).         ``defs-900``)
                  all 8 lanes, the clock cells and about
                  29,000 top instances, while its own
                  frozen check still passes.

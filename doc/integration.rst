@@ -613,7 +613,8 @@ SLVT cells                     none                       ``st_ready``'s port bu
 In release 2.1 the 1.0 GHz base with spares had +77.0 ps of setup at SS
 and +3.1 ps of hold at FF at 1,000 ps, the metal-only revision the same,
 and the chip-top revision +68.4 ps and +2.3 ps (run 36, a
-clean-checkout sign-off of both grades). Timed flat across both levels,
+clean-checkout sign-off of both grades; run 37, release 2.1's release
+run, gave the same figures). Timed flat across both levels,
 the base and the metal-only revision had +42.3 ps of setup, inside the
 lanes, +3.1 ps of hold, also with ideal data inputs, and 68.6 ps of clock
 skew at SS; the chip-top revision +42.3 ps, +2.2 ps and 64.7 ps. The lane alone had +42.3 ps
@@ -673,3 +674,11 @@ clock tree are those of the base. The chip-top revision starts from the
 metal-only revision and moves the store pins as in release 2.0, so its
 abstract and constraints differ from the base's as described in section
 2.2.
+
+The lane, the base with spares and the chip-top revision of the 1.0 GHz
+grade are signed off in release 2.1 (run 37). The metal-only revision is
+not: every check but one passes, and its frozen check reads the V1 vias
+that reach the spares' M1 pins as 70 changes of M1, an open item of the
+sign-off command (README, section 2.3), while the mask comparison above
+finds M1 unchanged. A chip that takes the metal-only revision takes it as
+not signed off.

@@ -92,6 +92,13 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 36   top 1.0      sign-off      +77.0       0          +3.1      \-         0     4,268
 36   metal 1.0    sign-off      +77.0       0          +3.1      \-         0     4,268
 36   revision 1.0 sign-off      +68.4       0          +2.3      \-         0     4,298
+37   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+37   top          sign-off      +64.4       0          +10.1     \-         0     4,487
+37   revision     sign-off      +54.9       0          +10.5     \-         0     4,489
+37   lane 1.0     sign-off      +42.3       0          +10.7     \-         0     2,579
+37   top 1.0      sign-off      +77.0       0          +3.1      \-         0     4,268
+37   metal 1.0    sign-off      +77.0       0          +3.1      \-         0     4,268
+37   revision 1.0 sign-off      +68.4       0          +2.3      \-         0     4,298
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -153,7 +160,9 @@ its record gives the checks. Run 36 is the sign-off of both grades from a
 clean checkout of commit 8cc591d, with ``--record``; its 1.0 GHz chip-top
 revision failed the grid check, and its row gives the revision rebuilt
 and signed off again in the same folder after commit 0a32560. Its hold
-figures are at FF, the worst corner of every level.
+figures are at FF, the worst corner of every level. Run 37 is the release
+run of release 2.1: ``--release`` on a clean checkout of commit ecfcf9a,
+with the figures and hold corners of run 36.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
