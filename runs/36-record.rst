@@ -205,4 +205,5 @@ Not checked
 ===========
 
 The figures of release 2.0's placed cells and top utilization: its build
-folder is gone, and its layout was not rebuilt.
+folder is gone, and its layout was not rebuilt in this run. Run 38 rebuilt
+it later and gives them, with the split of its skew.

@@ -99,6 +99,8 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 37   top 1.0      sign-off      +77.0       0          +3.1      \-         0     4,268
 37   metal 1.0    sign-off      +77.0       0          +3.1      \-         0     4,268
 37   revision 1.0 sign-off      +68.4       0          +2.3      \-         0     4,298
+38   lane 1.0     GDS           \-          \-         \-        \-         \-    2,560
+38   top 1.0      GDS           \-          \-         \-        \-         \-    4,236
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -162,7 +164,11 @@ revision failed the grid check, and its row gives the revision rebuilt
 and signed off again in the same folder after commit 0a32560. Its hold
 figures are at FF, the worst corner of every level. Run 37 is the release
 run of release 2.1: ``--release`` on a clean checkout of commit ecfcf9a,
-with the figures and hold corners of run 36.
+with the figures and hold corners of run 36. Run 38 rebuilt release 2.0's
+1.0 GHz lane and base from a clean checkout of commit 976e09b, to the DEF
+files that run 30 recorded, for their placement counts and the split of
+their skew; only the placement and parasitics checks and the skew report
+were run on them.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
