@@ -250,7 +250,8 @@ The chip must guarantee the following.
   modes through the handshake and only then returns its credits, and the
   handshake does not run while the APB domain is in reset.
 * No load return is presented in the first four cycles after ``rst_n``
-  rises, because the block drops it.
+  rises, counting the cycle in which ``rst_n`` rises as the first, because
+  the block drops it.
 * During scan test ``apb_presetn`` is held low and ``rst_n`` high.
 
 The register file is not cleared by any reset.

@@ -108,8 +108,9 @@ Offset  Name     Access Fields
                         ID only)
 ======= ======== ====== =========================================================
 
-All fields but those of ID reset to zero. Core ready is set while the core
-domain is out of reset and holds the rounding modes.
+Bits outside the fields read as zero and ignore writes. All fields but those
+of ID reset to zero. Core ready is set while the core domain is out of reset
+and holds the rounding modes.
 
 ID is a constant that identifies the revision. Its fields are given in the
 following table.
@@ -144,11 +145,16 @@ continuously: each round trip carries both modes to the core domain and
 brings back the flags and dropped-return bits that the core domain has
 gathered since the previous round trip.
 
+An access begins at the rising edge of ``apb_pclk`` that samples its setup
+phase.
+
 * A write to MODE, and every access to FLAGS0, FLAGS1 and STATUS, holds
   ``apb_pready`` low until a round trip that started after the access began
-  has completed. A MODE write has then reached the core domain, and a flag
-  read sees the flags of every multiply-add that completed before the access
-  began.
+  has completed. The wait lasts 4 to 9 ``apb_pclk`` cycles with ``clk`` at
+  its rated period. A MODE write has then reached the core domain, and a
+  flag read sees the flags of every multiply-add that completed before the
+  access began. A STATUS read sees the dropped-return bit of every return
+  presented at least two ``clk`` cycles before the access began.
 * While the core domain is in reset, these accesses complete without that
   wait.
 * A write of ones to FLAGS0, FLAGS1 or STATUS clears those bits after the
@@ -173,24 +179,28 @@ reset from the top.
 A core reset alone clears the queues, credits, scoreboards, pipelines, load
 and store buffers, the load and store FIFOs, completion and the core domain's
 copy of the rounding modes. It does not clear the register file or any APB
-register. The core's own FPU interface takes the same reset, so the core
-holds no credits, outstanding loads or expected stores afterwards. While the
-core domain is in reset, ``iss_credit``, ``st_valid`` and ``cmp_valid`` are
-low, and ``iss_valid`` and ``ld_valid`` are ignored. After release the core
-domain first receives both rounding modes through the handshake and only then
-returns its credits.
+register. Each register of the register file that instructions in flight at
+the reset would write keeps its value or takes the result of one of them. The
+core's own FPU interface takes the same reset, so the core holds no credits,
+outstanding loads or expected stores afterwards. From the first rising edge of
+``clk`` after ``rst_n`` falls until the core domain leaves reset,
+``iss_credit``, ``st_valid`` and ``cmp_valid`` are low and ``iss_valid`` and
+``ld_valid`` are ignored. After release the core domain first receives both
+rounding modes through the handshake and only then returns its credits.
 
-A load return presented in the first four cycles after ``rst_n`` rises is
-dropped, and whether it sets its dropped-return bit is free. A later return
-with no load outstanding is dropped and sets the bit.
+A load return presented in the first four cycles after ``rst_n`` rises,
+counting the cycle in which ``rst_n`` rises as the first, is dropped. Whether
+it sets its dropped-return bit is free. A later return with no load
+outstanding is dropped and sets the bit.
 
 An APB reset alone sets MODE, FLAGS0, FLAGS1 and STATUS to zero. The core
-domain keeps running and takes the reset rounding modes through the next
-round trip, as after a write. Flags gathered in the core domain and not yet
-carried across are delivered after the APB domain leaves reset. ``apb_pready``
-is low while the APB domain is in reset, so an access that starts in the
-first cycle after ``apb_presetn`` rises is held until the domain has left
-reset and then completes normally.
+domain keeps running and takes the reset rounding modes through the next round
+trip, as after a write. Flags gathered in the core domain and not yet carried
+across are delivered after the APB domain leaves reset. ``apb_pready`` is low
+from the first rising edge of ``apb_pclk`` after ``apb_presetn`` falls until
+the APB domain leaves reset, so an access that starts in the first cycle after
+``apb_presetn`` rises is held until the domain has left reset and then
+completes normally.
 
 7 Requests that meet
 ====================
@@ -226,11 +236,13 @@ A flag raised and a FLAGS clear      A flag of an instruction completed before t
                                      began is cleared. One raised during the clear may be
                                      cleared or kept. One raised after it is kept.
 A load return and a core reset       A return during the reset, or in the first four cycles
-                                     after ``rst_n`` rises, is dropped. Its dropped-return bit
-                                     is free in those four cycles.
+                                     after ``rst_n`` rises, counting the cycle in which
+                                     ``rst_n`` rises as the first, is dropped. Its
+                                     dropped-return bit is free in those four cycles.
 An APB access and an APB reset       ``apb_pready`` stays low in the reset. An access that
                                      starts in the first cycle after release completes once
                                      the domain is out of reset.
 A FLAGS or STATUS access and a core  The access completes without waiting for a round trip,
-reset                                with the APB domain's own values.
+reset                                with the APB domain's own values, so a clear may leave
+                                     bits that were still in the core domain.
 ==================================== =========================================================

@@ -25,10 +25,10 @@ merge, completion and the APB registers. Each lane is one hardened partition,
 multiply-add pipeline, its 64-bit slice of the register file and the operand
 bypass.
 
-The pairing of primary and secondary pipes and the forms that cross operands
-between partners follow "IBM PowerPC 440 FPU with complex-arithmetic
-extensions", sections "Architecture" and "Operand hazards". The encoding and
-the pipeline are this design's own.
+The pairing of primary and secondary pipes and the operand crossbar follow
+"IBM PowerPC 440 FPU with complex-arithmetic extensions", sections
+"Architecture" and "Operand hazards". The forms of section 3.2, the encoding
+and the pipeline are this design's own.
 
 2 Architectural state
 =====================
@@ -298,7 +298,8 @@ primary-only write never steers a secondary bypass.
 Each thread has a 4-entry instruction queue behind the IN registers. DEC
 issues at most one instruction a cycle, the oldest of one thread. When the
 oldest instructions of both threads can issue, the thread that did not issue
-last is chosen. A load-write slot (section 6.2) takes precedence over issue.
+last is chosen. A load-write slot (section 6.2) does not count as an issue,
+and it takes precedence over issue.
 
 6 Loads
 =======
