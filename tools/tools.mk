@@ -77,6 +77,10 @@ EQUIV_RUN = eqcheck --config
 # $(OWN_SIM) --top TB FILES. The specify blocks are left out.
 OWN_SIM = poppy sim -nospecify --threads $(OWN_THREADS) --build-threads $(OWN_THREADS)
 
+# Options of $(OWN_SIM) that start every register of one module in a random
+# two-state value: $(call OWN_SIM_RANDOM_START,SEED,MODULE)
+OWN_SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
 # A timing session of its own, for the flat timing of both levels
 OWN_TIMER = $(PNR_EXE) -exit -no_init -threads $(OWN_THREADS)
 
