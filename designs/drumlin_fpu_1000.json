@@ -16,7 +16,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=forms", "+test=bypass", "+test=modes",
                  "+test=loads", "+test=stores", "+test=threads", "+test=arith", "+test=apb",
-                 "+test=core_reset", "+test=apb_reset"]
+                 "+test=core_reset", "+test=apb_reset",
+                 "+test=handshake"]
   },
   "spec": "doc/specification.rst",
   "model": "model/drumlin.py",

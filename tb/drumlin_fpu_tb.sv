@@ -172,6 +172,9 @@ module drumlin_fpu_tb;
   string cases_dir   = "tests/cases";
   int    seed        = 1;
   real   timeout_us  = 300.0;
+  bit    power_on    = 1'b0;
+  real   power_on_release;
+  real   pclk_delay  = 0.0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -179,6 +182,20 @@ module drumlin_fpu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("period_ns=%f", clk_period));
+    power_on = test_name == "power_on" || test_name == "handshake";
+    power_on_release = 0.001 + 8.3 * clk_period;
+    if (power_on) pclk_delay = power_on_release + 1.3 - 0.003 - pclk_period / 2.0;
+
+    // The reset synchronizers' models set on the falling edge of their reset,
+    // where the flip-flops set on its level, so a power-on run gives both
+    // resets that edge before the first clock edge.
+    if (power_on) begin
+      rst_n = 1'b1;
+      apb_presetn = 1'b1;
+      #0.0005;
+      rst_n = 1'b0;
+      apb_presetn = 1'b0;
+    end
   end
 
   initial begin
@@ -186,8 +203,10 @@ module drumlin_fpu_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // A power-on run starts apb_pclk 1.3 ns after rst_n has risen
   initial begin
     #0.003;
+    if (power_on) #(pclk_delay);
     forever #(pclk_period / 2.0) apb_pclk = ~apb_pclk;
   end
 
@@ -875,7 +894,7 @@ module drumlin_fpu_tb;
     return 1'b1;
   endfunction
 
-  task automatic wait_drain(string what);
+  task automatic wait_drain(string what, int tail = 40);
     last_activity = cycle;
     while (!drained()) begin
       @(posedge clk);
@@ -887,7 +906,7 @@ module drumlin_fpu_tb;
       end
     end
     // Nothing more may come out
-    wait_cycles(40);
+    wait_cycles(tail);
   endtask
 
   task automatic clear_flags();
@@ -1474,6 +1493,202 @@ module drumlin_fpu_tb;
     apb_expect(ADDR_STATUS, STATUS_READY, "STATUS at the end");
   endtask
 
+  // -------------------------------------------------------------------------
+  // Handshake around resets
+  // -------------------------------------------------------------------------
+
+  // rst_n alone, asserted or released between edges of clk
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    flush_core_model();
+  endtask
+
+  task automatic release_core_reset();
+    iss_valid = 1'b0;
+    ld_valid = 1'b0;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    first_credit[0] = -1;
+    first_credit[1] = -1;
+    core_in_reset = 1'b0;
+  endtask
+
+  // APB outputs known from the release of the APB reset
+  bit apb_known_check = 1'b0;
+
+  always @(posedge apb_pclk)
+    if (apb_known_check && $isunknown({apb_pready, apb_pslverr}))
+      error($sformatf("apb_pready %b, apb_pslverr %b after the APB reset", apb_pready, apb_pslverr));
+
+  // Both resets low from time 0 and each held for 8 edges of its clock. The
+  // first edge of apb_pclk comes after rst_n has risen.
+  task automatic power_up();
+    #(power_on_release - $realtime);
+    release_core_reset();
+
+    // Nothing is judged before the APB reset has acted
+    repeat (2) @(posedge apb_pclk);
+    reset_check_on = 1'b1;
+    assertions_on = 1'b1;
+    repeat (6) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_known_check = 1'b1;
+    wait_credits();
+  endtask
+
+  task automatic test_power_on();
+    $display("power-on: rst_n released at %.3f ns, apb_presetn at %.3f ns, credits back in cycle %0d",
+             power_on_release, power_on_release + 1.3 + 7.5 * pclk_period, cycle);
+    apb_expect(ADDR_MODE,   32'h0, "MODE after power-on");
+    apb_expect(ADDR_FLAGS0, 32'h0, "FLAGS0 after power-on");
+    apb_expect(ADDR_FLAGS1, 32'h0, "FLAGS1 after power-on");
+    apb_expect(ADDR_STATUS, STATUS_READY, "STATUS after power-on");
+  endtask
+
+  // A multiply-add that raises a flag in one thread and a return with no load
+  // outstanding in the other, then rst_n alone 0 to 70 cycles after the
+  // completion. Both must be in the APB registers once the credits are back.
+  task automatic test_flags_reset();
+    logic [4:0] kinds[4] = '{FLAG_NV, FLAG_OF, FLAG_UF, FLAG_NX};
+    string lost = "";
+
+    apb_write(ADDR_MODE, 32'h0);
+    load_flag_operands(0);
+    load_flag_operands(1);
+    wait_drain("flag operands");
+    clear_flags();
+    apb_write(ADDR_STATUS, 32'h3);
+
+    for (int delay = 0; delay <= 70; delay++) begin
+      int t = delay % 2;
+      int u = 1 - t;
+      logic [4:0] flag = kinds[delay / 2 % 4];
+      logic [4:0] raised = (flag == FLAG_NV) ? flag : flag | FLAG_NX;
+      int seen = completions[t];
+      int presented = fma_presented[t];
+      int errors_before = errors;
+
+      // Each step meets the handshake at another point
+      wait_cycles(7 * (delay % 8));
+
+      // The return comes a few cycles before the completion
+      raise_flag(t, flag);
+      wait (fma_presented[t] != presented);
+      wait_cycles(8);
+      stray_return_request[u] = 1'b1;
+      wait (completions[t] != seen);
+      @(posedge clk);
+      wait_cycles(delay);
+      #0.2;
+      if (stray_return_request[u])
+        error($sformatf("thread %0d: no return presented before the core reset", u));
+      assert_core_reset();
+      wait_cycles(10);
+      release_request = 1'b1;
+      wait (!core_in_reset);
+      wait_credits();
+
+      apb_expect(t ? ADDR_FLAGS1 : ADDR_FLAGS0, {27'h0, raised},
+                 $sformatf("FLAGS%0d, core reset %0d cycles after the completion", t, delay));
+      apb_expect(ADDR_STATUS, STATUS_READY | 32'(1 << u),
+                 $sformatf("STATUS, core reset %0d cycles after the completion", delay));
+      apb_write(t ? ADDR_FLAGS1 : ADDR_FLAGS0, 32'h1F);
+      apb_write(ADDR_STATUS, 32'h3);
+      if (errors != errors_before) lost = {lost, $sformatf(" %0d", delay)};
+    end
+    $display("flags_reset: flags or dropped returns lost with the core reset at cycles:%s",
+             lost == "" ? " none" : lost);
+  endtask
+
+  // Modes of both threads around an Eulerian circuit of the four modes, so
+  // that every ordered pair of different modes is written once in 12 steps
+  localparam int MODE_CIRCUIT[12] = '{0, 1, 2, 3, 0, 2, 0, 3, 2, 1, 3, 1};
+
+  function automatic logic [31:0] circuit_mode(int step);
+    return 32'(MODE_CIRCUIT[(step + 5) % 12] << 2 | MODE_CIRCUIT[step % 12]);
+  endfunction
+
+  // fma(+-1, 1, +-3 * 2^-54) and their stores give a different pair of
+  // results in each mode. The old mode's result is accepted only from
+  // instructions presented before the MODE write has completed.
+  task automatic mode_group(int t, logic [31:0] mode, logic [31:0] old_mode, int target);
+    int code = int'(mode >> 2 * t) & 3;
+    int old_code = int'(old_mode >> 2 * t) & 3;
+    push_instruction(t, fma_word(0, 0, 0, 0, target, 1, 1, 2));
+    push_instruction(t, fma_word(0, 0, 0, 0, target + 1, 4, 1, 3));
+    push_instruction(t, store_word(0, target));
+    expect_store(t, '1, all_lanes(rounded_positive(code)), 1'b1,
+                 all_lanes(rounded_positive(old_code)));
+    push_instruction(t, store_word(0, target + 1));
+    expect_store(t, '1, all_lanes(rounded_negative(code)), 1'b1,
+                 all_lanes(rounded_negative(old_code)));
+  endtask
+
+  // rst_n is low for 10 cycles and rises at offset ns after a rising edge of
+  // apb_pclk. The setup phase of a MODE write is driven at the falling edge
+  // that follows. The read before it fixes the phase of the handshake, and
+  // edge_index moves the write along a round trip.
+  task automatic mode_release_step(int step, int edge_index, real offset);
+    logic [31:0] old_mode = circuit_mode(step);
+    logic [31:0] new_mode = circuit_mode(step + 1);
+    realtime launch;
+    bit written = 1'b0;
+    int group = 0;
+
+    apb_expect(ADDR_STATUS, STATUS_READY, "STATUS before a MODE write at the core release");
+    @(posedge apb_pclk);
+    launch = $realtime + (2 + edge_index) * pclk_period;
+    fork
+      begin
+        #(launch + offset - 10.0 * clk_period - $realtime);
+        assert_core_reset();
+        for (int t = 0; t < 2; t++) mode_group(t, new_mode, old_mode, 16);
+        #(10.0 * clk_period);
+        release_core_reset();
+        while (!written) begin
+          @(posedge clk);
+          for (int t = 0; t < 2; t++)
+            if (issue_queue[t].size() == 0 && !written) begin
+              group++;
+              mode_group(t, new_mode, old_mode, 16 + 2 * (group % 4));
+            end
+        end
+      end
+      begin
+        #(launch - $realtime);
+        apb_write(ADDR_MODE, new_mode);
+        strict_new_mode_after = cycle;
+        written = 1'b1;
+        for (int t = 0; t < 2; t++) mode_group(t, new_mode, old_mode, 24);
+      end
+    join
+    wait_drain($sformatf("MODE write with rst_n released %.2f ns after edge %0d", offset,
+                         edge_index), 4);
+    strict_new_mode_after = 64'h7FFF_FFFF_FFFF_FFFF;
+  endtask
+
+  task automatic test_mode_release();
+    int step = 0;
+    string stale = "";
+
+    load_mode_operands(0);
+    load_mode_operands(1);
+    wait_drain("mode operands");
+    apb_write(ADDR_MODE, circuit_mode(0));
+    for (int edge_index = 0; edge_index < 6; edge_index++)
+      for (int tick = 0; tick < 40; tick++) begin
+        int errors_before = errors;
+        mode_release_step(step, edge_index, tick * pclk_period / 40.0);
+        if (errors != errors_before)
+          stale = {stale, $sformatf(" %0d/%.2f", edge_index, tick * pclk_period / 40.0)};
+        step++;
+      end
+    $display("mode_release: %0d MODE writes with clk at %.3f ns; wrong mode at edge/release offset (ns):%s",
+             step, clk_period, stale == "" ? " none" : stale);
+  endtask
+
   task automatic report_rate();
     longint first;
     longint last;
@@ -1505,7 +1720,8 @@ module drumlin_fpu_tb;
     end
     reset_observations();
     flush_core_model();
-    reset_both();
+    if (power_on) power_up();
+    else reset_both();
     issue_enable = 1'b1;
 
     case (test_name)
@@ -1558,6 +1774,14 @@ module drumlin_fpu_tb;
       "apb":        test_apb();
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
+      "power_on":     test_power_on();
+      "flags_reset":  test_flags_reset();
+      "mode_release": test_mode_release();
+      "handshake": begin
+        test_power_on();
+        test_flags_reset();
+        test_mode_release();
+      end
       default:      error($sformatf("unknown test %s", test_name));
     endcase
 
