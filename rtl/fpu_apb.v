@@ -37,14 +37,17 @@ module fpu_apb (
     reg        acknowledge;
     reg        core_ready;
     wire       request_seen;
+    wire       apb_reset_seen;
     wire       acknowledge_seen;
     wire       core_reset_seen;
     wire       core_ready_seen;
 
-    fpu_sync u_request_sync (
+    fpu_sync #(
+        .WIDTH (2)
+    ) u_request_sync (
         .clk (clk),
-        .d   (request),
-        .q   (request_seen)
+        .d   ({apb_rst, request}),
+        .q   ({apb_reset_seen, request_seen})
     );
 
     fpu_sync #(
@@ -170,11 +173,8 @@ module fpu_apb (
 
     // The payloads have no reset, so an APB reset never changes them while
     // the core domain may sample them. A request carries the mode that the
-    // MODE register holds after the same edge.
-    //
-    // Only a request raised once the core domain is seen out of reset may
-    // make the modes valid. A MODE write that completed without waiting
-    // during the core reset is then always in the first modes taken.
+    // MODE register holds after the same edge. Only a request raised while
+    // the core domain is seen out of reset may make the modes valid.
     always @(posedge apb_pclk) begin
         if (start) begin
             mode_payload <= mode_next;
@@ -200,6 +200,12 @@ module fpu_apb (
         endcase
     end
 
+    // An access skips the round trip only while the core domain is seen in
+    // reset and the newest round trip was raised in that view. A round trip
+    // raised before the core reset was seen could still give the core domain
+    // valid modes after the release, without the writes that complete now.
+    wire core_idle = core_reset_seen & ~mode_usable;
+
     // The response is registered one cycle ahead, because the port budgets
     // leave no time for a path from apb_paddr to apb_pready. An access that
     // needs no round trip still completes without a wait state.
@@ -210,7 +216,7 @@ module fpu_apb (
             ready <= 1'b0;
             error <= 1'b0;
         end else begin
-            ready <= apb_psel & ~complete & (~waits | core_reset_seen | done);
+            ready <= apb_psel & ~complete & (~waits | core_idle | done);
             error <= apb_psel & ~complete & ~mapped;
         end
     end
@@ -241,6 +247,20 @@ module fpu_apb (
     // its response goes back to the gathered flags.
     wire restore = ~request_seen & acknowledge & ~merged;
 
+    // Both domains seen in reset at once is a power-on. The gathered flags
+    // and any response taken before it may hold power-up values, so both
+    // are dropped then. A core reset alone keeps them.
+    wire power_on = rst & apb_reset_seen;
+    reg  response_valid;
+
+    always @(posedge clk) begin
+        if (power_on) begin
+            response_valid <= 1'b0;
+        end else if (capture) begin
+            response_valid <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
         acknowledge <= request_seen;
     end
@@ -255,15 +275,16 @@ module fpu_apb (
     // Gathered flags
     // ------------------------------------------------------------------------
 
-    wire [11:0] raised = {core_drop, core_flags1, core_flags0};
+    wire [11:0] raised   = {core_drop, core_flags1, core_flags0};
+    wire [11:0] returned = response_valid ? response : 12'd0;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (power_on) begin
             gathered <= 12'd0;
         end else if (capture) begin
             gathered <= raised;
         end else if (restore) begin
-            gathered <= gathered | raised | response;
+            gathered <= gathered | raised | returned;
         end else begin
             gathered <= gathered | raised;
         end
@@ -273,14 +294,27 @@ module fpu_apb (
     // Rounding modes
     // ------------------------------------------------------------------------
 
+    // A request seen in the first two cycles after the release may have
+    // been raised before it, with modes older than a MODE write that began
+    // as the reset ended. Such a round trip loads the modes but does not
+    // make them valid.
+    reg [1:0] recent_reset;
     reg [3:0] core_mode;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            recent_reset <= 2'b11;
+        end else begin
+            recent_reset <= {recent_reset[0], 1'b0};
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             core_ready <= 1'b0;
             core_mode  <= 4'd0;
         end else if (capture) begin
-            core_ready <= core_ready | mode_usable;
+            core_ready <= core_ready | (mode_usable & ~recent_reset[1]);
             core_mode  <= mode_payload;
         end
     end

@@ -151,6 +151,11 @@ from   = ["u_core_reset.stage[1]"]
 reason = "the synchronized core reset, seen in the APB domain through its own synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset.stage[1]"]
+reason = "the synchronized APB reset, seen in the core domain through the request's synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb.mode_payload", "u_apb.mode_usable", "u_apb.merged"]
 reason = "held with the request, taken in the core domain only once the synchronized request is seen"

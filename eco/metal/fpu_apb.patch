@@ -1,6 +1,6 @@
 --- a/rtl/fpu_apb.v
 +++ b/rtl/fpu_apb.v
-@@ -75,10 +75,18 @@
+@@ -78,10 +78,18 @@
      localparam [1:0] FLAGS1 = 2'd2;
      localparam [1:0] STATUS = 2'd3;
  
@@ -19,10 +19,10 @@
      // Every access but a MODE read waits for a round trip.
      wire       waits  = mapped & (apb_pwrite | (index != MODE));
  
-@@ -211,12 +219,12 @@
+@@ -217,12 +225,12 @@
              error <= 1'b0;
          end else begin
-             ready <= apb_psel & ~complete & (~waits | core_reset_seen | done);
+             ready <= apb_psel & ~complete & (~waits | core_idle | done);
 -            error <= apb_psel & ~complete & ~mapped;
 +            error <= apb_psel & ~complete & ~mapped & ~id_read;
          end
