@@ -7,7 +7,7 @@
 # read what the layout and sign-off runs left and never start those runs, so
 # a missing input fails its check.
 
-OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xstate-top \
+OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xstate-top power-on \
               flat-slow flat-fast flat-ideal channels eco-pins eco-lanes eco-channels eco-flat-slow \
               eco-flat-fast eco-flat-ideal eco-equiv handoff-sdc \
               $(GRADE_OWN_CHECKS)
@@ -152,6 +152,34 @@ own-xstate-top: $(OWN_MODELS)
 	cd $(OWN_DIR)/xstate-top && $(OWN_SIM) --top top_reset_tb +check=xstate-top +netlist=$(TOP_CHECK_KIND) \
 	    $(CURDIR)/tests/xstate/top_reset_tb.sv \
 	    $(abspath $(TOP_CHECK_NETLIST) $(LANE_RTL) $(OWN_MODELS) $(MACRO_MODEL))
+
+# ---------------------------------------------------------------------------
+# Flags after power-on, from random starts
+# ---------------------------------------------------------------------------
+
+# The top bench's power_on run on the RTL, each seed another power-up state
+# of every register in the top. FLAGS0, FLAGS1 and STATUS must read zero.
+POWER_ON_SEEDS  ?= 40
+POWER_ON_PERIOD := $(if $(filter 1000,$(GRADE)),1.0,1.111)
+
+own-power-on: $(OWN_MODELS)
+	$(call own_require,$(TOP_RTL) tb/drumlin_fpu_tb.sv,power-on)
+	@mkdir -p $(OWN_DIR)/power-on
+	@failed=0; \
+	for seed in $$(seq 1 $(POWER_ON_SEEDS)); do \
+	    log=$(OWN_DIR)/power-on/seed_$$seed.log; \
+	    $(OWN_SIM) --top drumlin_fpu_tb $(call OWN_SIM_RANDOM_START,$$seed,drumlin_fpu) \
+	        +test=power_on +period_ns=$(POWER_ON_PERIOD) \
+	        $(TOP_RTL) $(MACRO_MODEL) $(OWN_MODELS) tb/drumlin_fpu_tb.sv > $$log 2>&1; \
+	    grep -q '^BENCH PASS' $$log || { \
+	        failed=$$((failed + 1)); \
+	        echo "seed $$seed: $$(grep -m 1 -E 'ERROR|error' $$log || tail -n 1 $$log)"; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	    echo "check power-on PASS $(POWER_ON_SEEDS) of $(POWER_ON_SEEDS) random power-up states read zero flags"; \
+	else \
+	    echo "check power-on FAIL $$failed of $(POWER_ON_SEEDS) random power-up states failed the power_on run"; exit 1; \
+	fi
 
 # ---------------------------------------------------------------------------
 # Flat timing and skew across both levels
