@@ -7,6 +7,7 @@
 #   METAL_BASE_DB  routed base with spares (6_final.odb)
 #   METAL_EDITS    edit list from scripts/metal_patch.py
 #   METAL_OUT      folder of the results
+#   METAL_AVOID    optional list of spares not to take
 # Writes patched.odb and patched.def, with the wires of every net whose
 # pins changed taken off, nets.txt (those nets) and spares.txt (the spare
 # that each patch gate took). No cell is added, removed, resized or moved.
@@ -132,9 +133,20 @@ proc metal::free {inst} {
   return 1
 }
 
+# METAL_AVOID may name a file of spares beside which an earlier route of
+# the patch failed. They are not taken.
+set avoid {}
+if {[info exists ::env(METAL_AVOID)]} {
+  set file [open $::env(METAL_AVOID)]
+  set avoid [split [string trim [read $file]] "\n"]
+  close $file
+  utl::info FLW 8109 "[llength $avoid] spares left out after a failed route."
+}
+
 set spares [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_g\d+_(inv|buf|nand|nor|aoi|oai|ao)\d$} [$inst getName]] && [metal::free $inst]} {
+  if {[regexp {^spare_g\d+_(inv|buf|nand|nor|aoi|oai|ao)\d$} [$inst getName]] && [metal::free $inst]
+      && [$inst getName] ni $avoid} {
     set type [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
     dict lappend spares $type $inst
   }

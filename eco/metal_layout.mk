@@ -97,8 +97,9 @@ METAL_LEFS := $(LEFS) $(abspath $(LANE_ABSTRACT_DIR))/fpu_lane.lef
 METAL_HELD_LAYERS := M1 M6 M7 M8 M9 V5 V6 V7 V8 V9 Pad
 
 # The held route, which fails where the patch's pins are walled in by held
-# wires and then lists the nearby nets that may be routed again with it.
-# The stage tries once more with those nets released.
+# wires and then lists the nearby nets that may be routed again with it,
+# and the spares beside its faults. The stage tries once more with those
+# nets released, and then maps the patch again without those spares.
 # $(call metal_route,LOG,SETTINGS)
 metal_route = METAL_LEFS="$(METAL_LEFS)" METAL_DEF_IN=$(METAL_PATCH_DIR)/patched.def \
               METAL_NETS=$(METAL_PATCH_DIR)/nets.txt METAL_LAYERS=$(METAL_LAYERS) \
@@ -109,22 +110,36 @@ $(METAL_WORK)/metal.sha256: $(TOP_WORK)/finish.sha256 $(METAL_PATCH_DIR)/edits.t
 	$(call hash_inputs,$< $(METAL_PATCH_DIR)/edits.tcl eco/metal.tcl eco/metal_route.tcl eco/metal_load.tcl $(TOP_PNR_SETTINGS) \
 	    scripts/metal_registers.py scripts/splice_nets.py scripts/compare_wiring.py,$(METAL_LAYERS) $(METAL_HELD_LAYERS))
 
+# $(call metal_rewire,LOG,SETTINGS)
+metal_rewire = METAL_BASE_DB=$(TOP_RESULTS)/6_final.odb METAL_EDITS=$(METAL_PATCH_DIR)/edits.tcl \
+               METAL_OUT=$(METAL_PATCH_DIR) $(2) $(PNR_RUN) eco/metal.tcl > $(METAL_PATCH_DIR)/$(1).log 2>&1 \
+               || { tail -n 20 $(METAL_PATCH_DIR)/$(1).log; exit 1; }
+
+# $(call metal_route_twice,SUFFIX)
+metal_route_twice = rm -f $(METAL_PATCH_DIR)/routed.def*; \
+    $(call metal_route,route$(1),); \
+    test -s $(METAL_PATCH_DIR)/routed.def || { \
+        mv $(METAL_PATCH_DIR)/routed.def.avoid $(METAL_PATCH_DIR)/avoid$(1).txt 2> /dev/null; \
+        test ! -s $(METAL_PATCH_DIR)/routed.def.release || { \
+            mv $(METAL_PATCH_DIR)/routed.def.release $(METAL_PATCH_DIR)/release$(1).txt; \
+            $(call metal_route,route$(1)_release,METAL_RELEASE=$(METAL_PATCH_DIR)/release$(1).txt); }; }
+
 # The rewired netlist must differ from the base's at the patch's registers
-# alone before any wire is drawn
+# alone, in whichever mapping was routed
 $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc &: $(METAL_WORK)/metal.sha256 \
         $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(METAL_DIFF_DIR)/registers.txt
 	@mkdir -p $(METAL_RESULTS) $(METAL_WORK)/logs/asap7/drumlin_fpu/base
-	METAL_BASE_DB=$(TOP_RESULTS)/6_final.odb METAL_EDITS=$(METAL_PATCH_DIR)/edits.tcl METAL_OUT=$(METAL_PATCH_DIR) \
-	    $(PNR_RUN) eco/metal.tcl > $(METAL_PATCH_DIR)/rewire.log 2>&1 \
-	    || { tail -n 20 $(METAL_PATCH_DIR)/rewire.log; exit 1; }
-	$(call metal_compare,$(METAL_PATCH_DIR)/rewired,$(TOP_RESULTS)/6_final.v,$(METAL_PATCH_DIR)/patched.v)
-	rm -f $(METAL_PATCH_DIR)/routed.def*
-	$(call metal_route,route,)
+	rm -f $(METAL_PATCH_DIR)/avoid*.txt $(METAL_PATCH_DIR)/release*.txt
+	$(call metal_rewire,rewire,)
+	$(call metal_route_twice,)
 	test -s $(METAL_PATCH_DIR)/routed.def || { \
-	    test -s $(METAL_PATCH_DIR)/routed.def.release || { tail -n 20 $(METAL_PATCH_DIR)/route.log; exit 1; }; \
-	    mv $(METAL_PATCH_DIR)/routed.def.release $(METAL_PATCH_DIR)/release.txt; \
-	    $(call metal_route,route_release,METAL_RELEASE=$(METAL_PATCH_DIR)/release.txt); \
-	    test -s $(METAL_PATCH_DIR)/routed.def || { tail -n 20 $(METAL_PATCH_DIR)/route_release.log; exit 1; }; }
+	    cat $(METAL_PATCH_DIR)/avoid.txt $(METAL_PATCH_DIR)/routed.def.avoid 2> /dev/null | sort -u \
+	        > $(METAL_PATCH_DIR)/avoid_spares.txt; \
+	    test -s $(METAL_PATCH_DIR)/avoid_spares.txt || { tail -n 20 $(METAL_PATCH_DIR)/route.log; exit 1; }; \
+	    $(call metal_rewire,rewire_avoid,METAL_AVOID=$(METAL_PATCH_DIR)/avoid_spares.txt); \
+	    $(call metal_route_twice,_avoid); \
+	    test -s $(METAL_PATCH_DIR)/routed.def || { tail -n 20 $(METAL_PATCH_DIR)/route_avoid_release.log; exit 1; }; }
+	$(call metal_compare,$(METAL_PATCH_DIR)/rewired,$(TOP_RESULTS)/6_final.v,$(METAL_PATCH_DIR)/patched.v)
 	python3 scripts/compare_wiring.py $(addprefix --lef ,$(METAL_LEFS)) --except $(METAL_PATCH_DIR)/routed.def.nets \
 	    $(addprefix --hold ,$(METAL_HELD_LAYERS)) $(TOP_RESULTS)/6_final.def $(METAL_PATCH_DIR)/routed.def \
 	    > $(METAL_PATCH_DIR)/wiring.txt || { tail -n 20 $(METAL_PATCH_DIR)/wiring.txt; exit 1; }

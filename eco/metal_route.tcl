@@ -372,8 +372,26 @@ if {$violations > 0 || $faults > 0} {
     }
   }
   close $listing
+
+  # The spares taken by the patch beside the faults are listed too, so that
+  # the patch can be mapped again without them.
+  set listing [open $output.avoid w]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_g\d+_} [$inst getName]] || ![metal_route::meets $filed [[$inst getBBox] getBox]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $patch [$net getName]]} {
+        puts $listing [$inst getName]
+        break
+      }
+    }
+  }
+  close $listing
   utl::error FLW 8117 "$violations violations (in $output.drc.rpt) and $faults nets open or off their\
-    layers. Nets that may be released are listed in $output.release."
+    layers. Nets that may be released are listed in $output.release, spares beside the faults in\
+    $output.avoid."
 }
 
 # ---------------------------------------------------------------------------
