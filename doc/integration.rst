@@ -242,6 +242,9 @@ The chip must guarantee the following.
   least 8 cycles of its own clock. The four-state reset check (run 23)
   holds each reset low for 8 cycles and finds the control outputs known
   from the last of them.
+* At power-on both resets are asserted together, so that the core domain
+  drops the flags that it powered up with (the interface specification,
+  section 6).
 * The core's own interface to the block takes the same reset as
   ``rst_n``. It then holds no credits, outstanding loads or expected
   stores after the reset (the interface specification, section 6).

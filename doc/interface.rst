@@ -156,7 +156,13 @@ phase.
   access began. A STATUS read sees the dropped-return bit of every return
   presented at least two ``clk`` cycles before the access began.
 * While the core domain is in reset, these accesses complete without that
-  wait.
+  wait, with the APB domain's own values. This holds for an access that
+  begins 9 or more ``apb_pclk`` cycles after ``rst_n`` falls. One that
+  begins earlier in the reset may still wait for a round trip, which the
+  handshake completes during the reset. After ``rst_n`` rises, an access
+  can complete without the wait until the third rising edge of ``apb_pclk``
+  after the core domain leaves reset, which it does 2 ``clk`` cycles after
+  ``rst_n`` rises.
 * A write of ones to FLAGS0, FLAGS1 or STATUS clears those bits after the
   flags of its round trip have been merged, so no flag of a multiply-add that
   completed before the access began survives the clear. A flag raised while
@@ -186,7 +192,13 @@ outstanding loads or expected stores afterwards. From the first rising edge of
 ``clk`` after ``rst_n`` falls until the core domain leaves reset,
 ``iss_credit``, ``st_valid`` and ``cmp_valid`` are low and ``iss_valid`` and
 ``ld_valid`` are ignored. After release the core domain first receives both
-rounding modes through the handshake and only then returns its credits.
+rounding modes through the handshake and only then returns its credits. The
+modes it receives include every MODE write that began no later than the
+first rising edge of ``apb_pclk`` after ``rst_n`` rises.
+
+A core reset alone keeps the flags and dropped-return bits raised before it.
+Those not yet carried across stay in the core domain, and the handshake
+delivers them to FLAGS0, FLAGS1 and STATUS during the reset or after it.
 
 A load return presented in the first four cycles after ``rst_n`` rises,
 counting the cycle in which ``rst_n`` rises as the first, is dropped. Whether
@@ -201,6 +213,15 @@ from the first rising edge of ``apb_pclk`` after ``apb_presetn`` falls until
 the APB domain leaves reset, so an access that starts in the first cycle after
 ``apb_presetn`` rises is held until the domain has left reset and then
 completes normally.
+
+Both resets together lose the flags and dropped-return bits raised before
+them. The APB reset clears the registers, and the core domain drops what it
+has gathered once it sees both domains in reset at once. Where the two
+resets overlap by less than 3 ``clk`` cycles, the core domain may not see
+this, and bits that it gathered before them may then be delivered after the
+APB domain leaves reset. After power-on, with both resets asserted together,
+no flag or dropped-return bit is set until a multiply-add or a load return
+raises it.
 
 7 Requests that meet
 ====================
@@ -242,7 +263,8 @@ A load return and a core reset       A return during the reset, or in the first 
 An APB access and an APB reset       ``apb_pready`` stays low in the reset. An access that
                                      starts in the first cycle after release completes once
                                      the domain is out of reset.
-A FLAGS or STATUS access and a core  The access completes without waiting for a round trip,
-reset                                with the APB domain's own values, so a clear may leave
-                                     bits that were still in the core domain.
+A FLAGS or STATUS access and a core  The access completes without waiting for a round trip
+reset                                as section 5 gives, with the APB domain's own values, so
+                                     a clear may leave bits that were still in the core
+                                     domain.
 ==================================== =========================================================
