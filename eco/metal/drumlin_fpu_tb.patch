@@ -14,7 +14,7 @@
    // Flag bits
    localparam logic [4:0] FLAG_NV = 5'h10;
    localparam logic [4:0] FLAG_OF = 5'h04;
-@@ -803,6 +807,23 @@
+@@ -814,6 +818,23 @@
        error($sformatf("%s: read 0x%08h from 0x%03h, expected 0x%08h", what, data, address, expected));
    endtask
  
@@ -38,7 +38,7 @@
    // -------------------------------------------------------------------------
    // Test sequencing
    // -------------------------------------------------------------------------
-@@ -1221,8 +1242,12 @@
+@@ -1232,8 +1253,12 @@
        if (slverr !== 1'b1 || waits != 0)
          error($sformatf("write of 0x%03h: pslverr %b after %0d wait states, expected 1 at once",
                          bad_addresses[i], slverr, waits));
@@ -52,7 +52,7 @@
          error($sformatf("read of 0x%03h: 0x%08h, pslverr %b after %0d wait states, expected 0, 1 at once",
                          bad_addresses[i], data, slverr, waits));
      end
-@@ -1321,6 +1346,21 @@
+@@ -1332,6 +1357,21 @@
      wait_drain("load after dropped returns");
      apb_expect(ADDR_STATUS, STATUS_READY, "STATUS after a matched return");
      check_flags(5'h0, 5'h0, "flags at the end");
@@ -74,7 +74,7 @@
    endtask
  
    task automatic test_core_reset();
-@@ -1364,6 +1404,7 @@
+@@ -1375,6 +1415,7 @@
      apb_access(1'b0, ADDR_FLAGS0, 32'h0, data, slverr, waits);
      if (slverr !== 1'b0 || waits > 8)
        error($sformatf("FLAGS0 read in core reset: pslverr %b after %0d wait states", slverr, waits));
@@ -82,7 +82,7 @@
      wait_cycles(5);
  
      // Release: a stray return in the first cycle, then the RTZ check in the
-@@ -1377,6 +1418,7 @@
+@@ -1388,6 +1429,7 @@
      stray_return_with_release = 1'b1;
      release_request = 1'b1;
      wait (!core_in_reset);
@@ -90,7 +90,7 @@
      wait_credits();
      wait_drain("first instructions after the core reset");
      $display("core reset released in cycle %0d, first credits in cycles %0d and %0d, first multiply-add presented in cycle %0d",
-@@ -1447,6 +1489,17 @@
+@@ -1458,6 +1500,17 @@
        error("apb_reset: traffic ended before the reset mode was checked");
      $display("APB reset in cycle %0d, reset mode settled by cycle %0d, %0d instructions still queued",
               reset_cycle, strict_new_mode_after, issue_queue[0].size() + issue_queue[1].size());
