@@ -1,10 +1,6 @@
-deliberate test bug: the ID decode also maps writes to 0x010, which then
-reach MODE through index = apb_paddr[3:2], complete without apb_pslverr and
-wait for a round trip.
-
 --- a/rtl/fpu_apb.v
 +++ b/rtl/fpu_apb.v
-@@ -75,8 +75,16 @@
+@@ -78,8 +78,16 @@
      localparam [1:0] FLAGS1 = 2'd2;
      localparam [1:0] STATUS = 2'd3;
  
@@ -22,10 +18,10 @@ wait for a round trip.
      wire       access = apb_psel & apb_penable;
  
      // Every access but a MODE read waits for a round trip.
-@@ -211,12 +219,12 @@
+@@ -217,12 +225,12 @@
              error <= 1'b0;
          end else begin
-             ready <= apb_psel & ~complete & (~waits | core_reset_seen | done);
+             ready <= apb_psel & ~complete & (~waits | core_idle | done);
 -            error <= apb_psel & ~complete & ~mapped;
 +            error <= apb_psel & ~complete & ~mapped & ~id_read;
          end
