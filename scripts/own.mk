@@ -12,8 +12,7 @@ OWN_CHECKS := vt-lane vt-top utilization-lane scan-lane scan-top xstate-lane xst
               eco-flat-fast eco-flat-ideal eco-equiv handoff-sdc \
               $(GRADE_OWN_CHECKS)
 
-# The 900 MHz grade is frozen at release 1.1, so its layouts must hash as
-# the repeat of release 2.0's run recorded them
+# The 900 MHz grade's layouts must hash as its last record run wrote them
 ifeq ($(GRADE),900)
 OWN_CHECKS += defs-900
 endif
@@ -344,7 +343,16 @@ own-handoff-sdc:
 # ---------------------------------------------------------------------------
 
 DEFS_900      ?= runs/defs-900.sha256
-DEFS_900_LIST  = $(addprefix $(BUILD)/,$(shell cut -d' ' -f3 $(DEFS_900)))
+DEFS_900_FILES = fpu_lane/results/asap7/fpu_lane/base/6_final.def \
+                 drumlin_fpu/results/asap7/drumlin_fpu/base/6_final.def \
+                 drumlin_fpu_eco/results/asap7/drumlin_fpu/base/6_final.def
+DEFS_900_LIST  = $(addprefix $(BUILD)/,$(shell grep -v '^\#' $(DEFS_900) | cut -d' ' -f3))
+
+# Writes the list from the present build, after a record run
+defs-900-record:
+	$(call own_require,$(addprefix $(BUILD)/,$(DEFS_900_FILES)),defs-900-record)
+	{ echo "# Written by make defs-900-record from the DEF files of a record run"; \
+	  cd $(BUILD) && sha256sum $(DEFS_900_FILES); } > $(DEFS_900)
 
 own-defs-900:
 	$(call own_require,$(DEFS_900) $(DEFS_900_LIST),defs-900)
