@@ -135,7 +135,7 @@ ci-early-top: synth-top
 ci-placed:    check-placed-lane
 ci-equiv:     equiv-lane
 ci-floorplan: check-floorplan-lane
-ci-checks:    test-spares test-masks
+ci-checks:    test-spares test-masks own-power-on
 
 # Constraints of both modes, macros and supplies of the placed lane
 check-placed-lane: $(LANE_RESULTS)/3_place.odb
