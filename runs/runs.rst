@@ -101,6 +101,13 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 37   revision 1.0 sign-off      +68.4       0          +2.3      \-         0     4,298
 38   lane 1.0     GDS           \-          \-         \-        \-         \-    2,560
 38   top 1.0      GDS           \-          \-         \-        \-         \-    4,236
+39   lane         sign-off      +69.8       0          +13.2     \-         0     2,553
+39   top          sign-off      +94.2       0          +14.4     \-         0     4,352
+39   revision     sign-off      +84.5       0          +13.8     \-         0     4,355
+39   lane 1.0     sign-off      +42.3       0          +10.7     \-         0     2,579
+39   top 1.0      sign-off      +56.9       0          -5.2      \-         0     4,289
+39   metal 1.0    sign-off      +56.9       0          -5.2      \-         0     4,289
+39   revision 1.0 sign-off      +36.5       0          -2.0      \-         0     4,403
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -169,6 +176,12 @@ with the figures and hold corners of run 36. Run 38 rebuilt release 2.0's
 files that run 30 recorded, for their placement counts and the split of
 their skew; only the placement and parasitics checks and the skew report
 were run on them.
+
+Run 39 rebuilt every top of both grades with the mended mode and flag
+handshake of the APB unit, in the working folder, and signed them off with
+``--record``; the lanes were unchanged. The 1.0 GHz tops miss hold at FF on
+one scan hop, and the chip-top revision also its limit of added
+instances.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.

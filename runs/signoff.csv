@@ -1,82 +1,82 @@
 name,figure,value
 drumlin_fpu,bench_fma_per_cycle,8
 drumlin_fpu,bench_thread1_fma_per_cycle,6.522
-drumlin_fpu,cell_area_um2,4486.56
+drumlin_fpu,cell_area_um2,4351.77
 drumlin_fpu,core_area_um2,77255.8
 drumlin_fpu,die_area_um2,77571.4
-drumlin_fpu,excepted_endpoints,148
+drumlin_fpu,excepted_endpoints,152
 drumlin_fpu,exceptions,9
-drumlin_fpu,hold_slack_ns,0.01014
+drumlin_fpu,hold_slack_ns,0.014383
 drumlin_fpu,max_delays_ns,33.333
 drumlin_fpu,period_ns,1.111
-drumlin_fpu,power_mw,308.545
-drumlin_fpu,setup_slack_ns,0.064412
-drumlin_fpu,synth_cells,17513
-drumlin_fpu,timed_endpoints,27972
-drumlin_fpu,wire_length_um,587453
+drumlin_fpu,power_mw,308.518
+drumlin_fpu,setup_slack_ns,0.09418
+drumlin_fpu,synth_cells,17529
+drumlin_fpu,timed_endpoints,27988
+drumlin_fpu,wire_length_um,581912
 drumlin_fpu_1000,bench_fma_per_cycle,8
 drumlin_fpu_1000,bench_thread1_fma_per_cycle,6.566
-drumlin_fpu_1000,cell_area_um2,4268.38
+drumlin_fpu_1000,cell_area_um2,4289.49
 drumlin_fpu_1000,core_area_um2,77255.8
 drumlin_fpu_1000,die_area_um2,77571.4
-drumlin_fpu_1000,excepted_endpoints,148
+drumlin_fpu_1000,excepted_endpoints,152
 drumlin_fpu_1000,exceptions,9
-drumlin_fpu_1000,hold_slack_ns,0.003113
+drumlin_fpu_1000,hold_slack_ns,-0.00519
 drumlin_fpu_1000,max_delays_ns,33
 drumlin_fpu_1000,period_ns,1
-drumlin_fpu_1000,power_mw,337.706
-drumlin_fpu_1000,setup_slack_ns,0.077009
-drumlin_fpu_1000,synth_cells,17476
-drumlin_fpu_1000,timed_endpoints,27972
-drumlin_fpu_1000,wire_length_um,580636
+drumlin_fpu_1000,power_mw,338.182
+drumlin_fpu_1000,setup_slack_ns,0.056932
+drumlin_fpu_1000,synth_cells,17523
+drumlin_fpu_1000,timed_endpoints,27988
+drumlin_fpu_1000,wire_length_um,578333
 drumlin_fpu_1000_eco,bench_fma_per_cycle,8
 drumlin_fpu_1000_eco,bench_thread1_fma_per_cycle,6.566
-drumlin_fpu_1000_eco,cell_area_um2,4298.42
+drumlin_fpu_1000_eco,cell_area_um2,4402.64
 drumlin_fpu_1000_eco,core_area_um2,77255.8
 drumlin_fpu_1000_eco,die_area_um2,77571.4
-drumlin_fpu_1000_eco,eco_instances,623
-drumlin_fpu_1000_eco,excepted_endpoints,148
+drumlin_fpu_1000_eco,eco_instances,1657
+drumlin_fpu_1000_eco,excepted_endpoints,152
 drumlin_fpu_1000_eco,exceptions,9
-drumlin_fpu_1000_eco,hold_slack_ns,0.002285
+drumlin_fpu_1000_eco,hold_slack_ns,-0.002032
 drumlin_fpu_1000_eco,max_delays_ns,33
 drumlin_fpu_1000_eco,period_ns,1
-drumlin_fpu_1000_eco,power_mw,337.608
-drumlin_fpu_1000_eco,setup_slack_ns,0.068397
-drumlin_fpu_1000_eco,synth_cells,26208
-drumlin_fpu_1000_eco,timed_endpoints,27976
-drumlin_fpu_1000_eco,wire_length_um,576724
+drumlin_fpu_1000_eco,power_mw,338.372
+drumlin_fpu_1000_eco,setup_slack_ns,0.036474
+drumlin_fpu_1000_eco,synth_cells,26302
+drumlin_fpu_1000_eco,timed_endpoints,27992
+drumlin_fpu_1000_eco,wire_length_um,580140
 drumlin_fpu_1000_metal,bench_fma_per_cycle,8
 drumlin_fpu_1000_metal,bench_thread1_fma_per_cycle,6.566
-drumlin_fpu_1000_metal,cell_area_um2,4268.38
+drumlin_fpu_1000_metal,cell_area_um2,4289.49
 drumlin_fpu_1000_metal,core_area_um2,77255.8
 drumlin_fpu_1000_metal,die_area_um2,77571.4
-drumlin_fpu_1000_metal,excepted_endpoints,148
+drumlin_fpu_1000_metal,excepted_endpoints,152
 drumlin_fpu_1000_metal,exceptions,9
-drumlin_fpu_1000_metal,hold_slack_ns,0.003113
+drumlin_fpu_1000_metal,hold_slack_ns,-0.00519
 drumlin_fpu_1000_metal,max_delays_ns,33
 drumlin_fpu_1000_metal,metal_only_cells,0
 drumlin_fpu_1000_metal,period_ns,1
-drumlin_fpu_1000_metal,power_mw,337.709
-drumlin_fpu_1000_metal,setup_slack_ns,0.077009
-drumlin_fpu_1000_metal,synth_cells,17658
-drumlin_fpu_1000_metal,timed_endpoints,27976
-drumlin_fpu_1000_metal,wire_length_um,581973
+drumlin_fpu_1000_metal,power_mw,338.185
+drumlin_fpu_1000_metal,setup_slack_ns,0.056932
+drumlin_fpu_1000_metal,synth_cells,17721
+drumlin_fpu_1000_metal,timed_endpoints,27992
+drumlin_fpu_1000_metal,wire_length_um,579749
 drumlin_fpu_eco,bench_fma_per_cycle,8
 drumlin_fpu_eco,bench_thread1_fma_per_cycle,6.522
-drumlin_fpu_eco,cell_area_um2,4489.49
+drumlin_fpu_eco,cell_area_um2,4354.75
 drumlin_fpu_eco,core_area_um2,77255.8
 drumlin_fpu_eco,die_area_um2,77571.4
-drumlin_fpu_eco,eco_instances,40
-drumlin_fpu_eco,excepted_endpoints,148
+drumlin_fpu_eco,eco_instances,43
+drumlin_fpu_eco,excepted_endpoints,152
 drumlin_fpu_eco,exceptions,9
-drumlin_fpu_eco,hold_slack_ns,0.01045
+drumlin_fpu_eco,hold_slack_ns,0.013775
 drumlin_fpu_eco,max_delays_ns,33.333
 drumlin_fpu_eco,period_ns,1.111
-drumlin_fpu_eco,power_mw,308.404
-drumlin_fpu_eco,setup_slack_ns,0.054906
-drumlin_fpu_eco,synth_cells,29075
-drumlin_fpu_eco,timed_endpoints,27972
-drumlin_fpu_eco,wire_length_um,589840
+drumlin_fpu_eco,power_mw,308.412
+drumlin_fpu_eco,setup_slack_ns,0.084506
+drumlin_fpu_eco,synth_cells,27197
+drumlin_fpu_eco,timed_endpoints,27988
+drumlin_fpu_eco,wire_length_um,580330
 fpu_lane,cell_area_um2,2553.29
 fpu_lane,core_area_um2,6296.9
 fpu_lane,die_area_um2,7001.17
