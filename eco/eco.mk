@@ -19,6 +19,11 @@ ECO_RESULTS := $(ECO_WORK)/results/asap7/drumlin_fpu/base
 ECO_START_RESULTS ?= $(TOP_RESULTS)
 ECO_START_STAMP   ?= $(TOP_WORK)/finish.sha256
 
+# Hold on global-route estimates, or (1) on the extracted wires with the
+# scripts of ECO_HOOKS
+ECO_ROUTED_HOLD ?= 0
+ECO_HOOKS       ?=
+
 ECO_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
            WORK_HOME=$(ECO_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
            LANE_ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT_DIR)) LANE_GDS=$(LANE_WORK)/final.gds
@@ -26,13 +31,14 @@ ECO_FLOW = $(FLOW_RUN) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
 # Moved pins, repairs, routing and fill on the base's database
 $(ECO_WORK)/eco.sha256: $(ECO_START_STAMP) FORCE
 	$(call hash_inputs,$< $(ECO_DIR)/eco.tcl $(ECO_SDC) $(TOP_SDC) \
-	    $(TOP_FLOW_DIR)/route_post.tcl $(TOP_FLOW_DIR)/grt_post.tcl,$(PNR_ECO_REPAIR_OPTIONS))
+	    $(TOP_FLOW_DIR)/route_post.tcl $(TOP_FLOW_DIR)/grt_post.tcl $(ECO_HOOKS),$(PNR_ECO_REPAIR_OPTIONS) \
+	    $(if $(filter 1,$(ECO_ROUTED_HOLD)),routed-hold))
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_WORK)/eco.sha256 $(ECO_START_RESULTS)/6_final.odb
 	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/drumlin_fpu/base
 	ECO_BASE_DB=$(ECO_START_RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS) \
 	ECO_SDC=$(CURDIR)/$(ECO_SDC) ECO_REPORT=$(ECO_WORK)/instances.txt \
-	ECO_REPAIR_OPTIONS='$(PNR_ECO_REPAIR_OPTIONS)' \
+	ECO_REPAIR_OPTIONS='$(PNR_ECO_REPAIR_OPTIONS)' ECO_ROUTED_HOLD=$(ECO_ROUTED_HOLD) \
 	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # Final report, extraction, DEF and netlist, then the GDS with the lanes

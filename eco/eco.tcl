@@ -8,6 +8,8 @@
 #   ECO_OUT         folder of the results (6_1_fill.odb, 6_1_fill.sdc)
 #   ECO_REPORT      count of the instances added, moved and removed
 #   ECO_REPAIR_OPTIONS  options that keep the repairs to failing paths
+#   ECO_ROUTED_HOLD 1 to pad hold on the extracted wires alone (1.0 GHz
+#                   grade), else hold is repaired on global-route estimates
 # and the flow's variables of the top (libraries, cells, layers).
 
 # Hold is repaired to just below 0 ps on the global-route estimates, since
@@ -20,6 +22,16 @@ namespace eval eco {
   variable hold_margin -0.1
   variable changed     [dict create]
   variable clock_nets  [dict create]
+  variable routed_hold [expr {[info exists ::env(ECO_ROUTED_HOLD)] && $::env(ECO_ROUTED_HOLD) eq "1"}]
+}
+
+# In the 1.0 GHz grade the global-route estimates read 443 hold ends short
+# after the pin move (worst -53.6 ps) on the metal-only revision of run 39,
+# whose routed wires sign-off read short at one end only (-5.2 ps), and
+# the repair put 1,041 buffers on them. There hold is padded once the
+# revision is routed, on OpenROAD's extraction, as in the base.
+if {$eco::routed_hold} {
+  source [file join [file dirname [info script]] .. flow drumlin_fpu routed_hold.tcl]
 }
 
 # Master, place and nets of every cell, to find what a repair changed
@@ -248,7 +260,9 @@ foreach inst [$block getInsts] {
 set before [eco::snapshot $block]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0 -sequence size,buffer {*}$::env(ECO_REPAIR_OPTIONS) -verbose
-repair_timing -hold -hold_margin $eco::hold_margin {*}$::env(ECO_REPAIR_OPTIONS) -verbose
+if {!$eco::routed_hold} {
+  repair_timing -hold -hold_margin $eco::hold_margin {*}$::env(ECO_REPAIR_OPTIONS) -verbose
+}
 
 foreach inst $held {
   $inst setPlacementStatus LOCKED
@@ -311,11 +325,15 @@ source [file join [file dirname [info script]] .. flow drumlin_fpu route_post.tc
 # over the slew limit at sign-off, which the repair on global routes did
 # not see. Slew and load are repaired once more on extracted parasitics,
 # the changed nets are routed again, and the reroute step follows.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_OUT)/eco_routed.spef
-read_spef -corner slow $::env(ECO_OUT)/eco_routed.spef
-read_spef -corner fast $::env(ECO_OUT)/eco_routed.spef
+if {$eco::routed_hold} {
+  routed_hold::extract $::env(ECO_OUT)/eco_routed
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_OUT)/eco_routed.spef
+  read_spef -corner slow $::env(ECO_OUT)/eco_routed.spef
+  read_spef -corner fast $::env(ECO_OUT)/eco_routed.spef
+}
 foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
@@ -338,6 +356,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+if {$eco::routed_hold} {
+  routed_hold::pad $block
+}
 foreach inst $port_drivers {
   $inst setDoNotTouch 1
 }

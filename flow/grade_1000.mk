@@ -34,7 +34,8 @@ GRADE_LANE_PLACE_HOOKS     := flow/spares.tcl scripts/spare_sites.py
 GRADE_TOP_PLACE_HOOKS      := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl \
                               flow/drumlin_fpu/place_post_1000.tcl flow/spares.tcl scripts/spare_sites.py
 GRADE_TOP_GRT_HOOKS        := flow/drumlin_fpu/grt_post_1000.tcl
-GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl
+GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl flow/drumlin_fpu/routed_hold.tcl \
+                              flow/extract_routed.tcl flow/cut_resistance.tcl
 
 # ---------------------------------------------------------------------------
 # Revisions
@@ -45,6 +46,11 @@ GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl
 ECO_START_RESULTS = $(CURDIR)/build/1000/drumlin_fpu_metal/results/asap7/drumlin_fpu/base
 ECO_START_STAMP   = $(CURDIR)/build/1000/drumlin_fpu_metal/metal.sha256
 ECO_START_FILES   = final-metal
+
+# The chip-top revision pads hold on its extracted wires, as the base does,
+# rather than repairing it on global-route estimates
+ECO_ROUTED_HOLD = 1
+ECO_HOOKS       = flow/drumlin_fpu/routed_hold.tcl flow/extract_routed.tcl flow/cut_resistance.tcl
 
 # The metal-only revision and the own checks of the spares and of the
 # revision. Its patched sources serve the chip-top revision's design
