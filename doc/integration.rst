@@ -30,7 +30,7 @@ Store bus pins, east edge        113.488 to 201.936 um      11.984 to 100.432 um
 Load return input budget         40% of the period          48% of the period
 Store and completion out budget  42% of the period          52% of the period
 Hand-off folder                  ``build/handoff/base``     ``build/handoff/eco``
-Measured figures                 run 23                     run 23
+Measured figures                 run 39                     run 39
 ================================ ========================== ============================
 
 The block comes in two speed grades, 900 MHz (1,111 ps) and 1.0 GHz
@@ -40,15 +40,14 @@ with the other grade's: the lane's timing views differ, and so do the top's
 layouts (section 10). The sections below give the 900 MHz grade's figures
 unless they name the other.
 
-Run 23 is the sign-off run of release 1.1's layouts: ``make signoff`` with
-``--record`` from a fresh clone of commit 865219d, which built the lane,
-the base and the revision, signed off all three, built the hand-off and
-ran the own checks. Run 24, the release run of release 1.1 (``--release``
-from a fresh clone of commit 07d08fc), built the same layouts and gave the
-same figures. Every measured figure below is from run 23 and is for
-the base unless it says otherwise; the revision's figures are given where
-they differ from the base's. The lane's layout and figures are those of
-release 1.0 (runs 18 and 20). A figure from another run names it.
+Run 39 is the sign-off run of the present 900 MHz layouts. It rebuilt the
+base and the revision with the mended APB unit in the working folder, from
+the files of commit d1c775b, and signed off the lane, the base and the
+revision with ``make signoff`` and ``--record``, which also built the
+hand-off and ran the own checks. Every measured figure below is from run 39
+and is for the base unless it says otherwise. The revision's figures are
+given where they differ from the base's. The lane's layout and figures are
+those of release 1.0 (runs 18 and 20). A figure from another run names it.
 
 2 Pins
 ======
@@ -177,7 +176,7 @@ which is the insertion from the ``clk`` pin given in the table. A chip
 register clocked earlier or later than that moves the margin of its path
 by the difference, out of the budget of its port.
 
-The table gives the mean arrivals of the base in run 23, and the largest
+The table gives the mean arrivals of the base in run 39, and the largest
 distance of a port register from the mean. The budgets assume every port
 register within 5% of the period of the mean, that is 55.6 ps for ``clk``
 (1,658 port registers) and 500 ps for ``apb_pclk`` (57 port registers).
@@ -186,18 +185,17 @@ register within 5% of the period of the mean, that is 55.6 ps for ``clk``
 Corner  ``clk`` mean      ``clk`` port register   ``apb_pclk`` mean ``apb_pclk`` port
         arrival (ps)      farthest from mean (ps) arrival (ps)      register (ps)
 ======= ================= ======================= ================= =================
-SS      500.3             26.7 early              110.1             1.5
-TT      359.4             29.0 early              76.7              2.4
-FF      278.1             31.3 early              57.6              2.7
+SS      473.1             31.5 early              114.2             0.9
+TT      337.7             28.3 early              80.7              0.7
+FF      259.5             26.2 early              61.9              0.9
 ======= ================= ======================= ================= =================
 
 The load return port registers and the lane data registers behind the swap
 have a branch of their own, which the specification (section 15) places 20
 to 40 ps ahead of the mean at SS. At every corner the farthest port
-register is on that branch (``u_load.return_data[214]`` at SS,
-``u_load.return_data[469]`` at TT and FF). The sign-off gives a clock skew
-of 58.2 ps over the top's registers, and the slew at the register clock pins
-is at most 24.8 ps at TT against 60 ps.
+register is ``u_load.return_data[448]``, on that branch. The sign-off gives
+a clock skew of 54.9 ps over the top's registers, and the slew at the
+register clock pins is at most 25.3 ps at TT against 60 ps.
 
 The arrivals were measured with ``clk`` driven by a ``BUFx2_ASAP7_75t_R``
 cell, as sign-off drives every input, and they grow with the transition
@@ -211,8 +209,8 @@ The revision keeps the clock tree of the base by construction. No clock
 cell is added, moved or resized, which holds the register tree, the lane
 trunk, the load return branch and their delay cells (483 cells in run 23),
 and the clock nets keep their wires (the specification, section 18.3). Its
-mean arrival at SS is 501.5 ps and its port registers lie within 32.4 ps of
-the mean (run 23).
+mean arrival at SS is 473.9 ps and its port registers lie within 29.6 ps of
+the mean.
 
 4 Resets
 ========
@@ -233,13 +231,13 @@ Assertion is asynchronous and may come at any time. Release needs no timing
 relation to the clock either, because the synchronizer retimes it. The two
 synchronizers are the only registers with an asynchronous set. Every other
 register has a synchronous reset or none, and the lanes take a registered
-copy of the core reset one cycle later. In run 23 the recovery slack of
-``rst_n`` at its synchronizer was +1,062.3 ps at SS.
+copy of the core reset one cycle later. In run 39 the recovery slack of
+``rst_n`` at its synchronizer was +1,115.7 ps at SS.
 
 The chip must guarantee the following.
 
 * Each clock runs while its reset is asserted, and each reset lasts at
-  least 8 cycles of its own clock. The four-state reset check (run 23)
+  least 8 cycles of its own clock. The four-state reset check (run 39)
   holds each reset low for 8 cycles and finds the control outputs known
   from the last of them.
 * At power-on both resets are asserted together, so that the core domain
@@ -287,7 +285,7 @@ Chain   ``scan_in`` x (um) ``scan_out`` x (um) Lane column  Row
 ======= ================== =================== ============ ===============
 
 In shift mode both clocks run at 10 ns and ``clk`` shifts every chain. In
-run 23 the eight chains held 2,961 to 3,170 flip-flops each, and all
+run 39 the eight chains held 2,954 to 3,178 flip-flops each, and all
 shifted.
 
 Each scan output is driven through a buffer by the inverting output of the
@@ -351,7 +349,7 @@ be computed again.
 
 The 3% static drop of the 0.7 V supply is shared out as 1.0% within a lane,
 measured from the lane's M6 pins, and 2.0% at the top, measured from the
-feed points. The table gives the drops of run 23 (the lane's of runs 18
+feed points. The table gives the drops of run 39 (the lane's of runs 18
 and 20), which are estimates
 (section 8.2).
 
@@ -359,16 +357,15 @@ and 20), which are estimates
 Level   Share    VDD                         VSS
 ======= ======== =========================== =========================================
 Lane    1.0%     0.489% (3.42 mV)            0.461% (3.23 mV)
-Top     2.0%     1.465% (10.3 mV), in lane   1.234% (8.63 mV), in lane
+Top     2.0%     1.464% (10.2 mV), in lane   1.235% (8.64 mV), in lane
                  ``gen_pair[2].u_primary``   ``gen_pair[0].u_primary``
 ======= ======== =========================== =========================================
 
-The power of the base in run 23 is 308.55 mW at TT in func mode on the
+The power of the base in run 39 is 308.52 mW at TT in func mode on the
 testbench's workload, of which 291.8 mW is in the eight lanes (36.47 mW
-each) and 16.75 mW in the top's own logic, 0.6 mW more than in release 1.0
-for its hold buffers. Of a lane's 36.47 mW, 25.94 mW is
-in its four register-file macros. The power is an estimate as well. The
-revision draws 308.4 mW and drops 1.46% on VDD and 1.23% on VSS (run 23).
+each) and 16.73 mW in the top's own logic. Of a lane's 36.47 mW, 25.94 mW
+is in its four register-file macros. The power is an estimate as well. The
+revision draws 308.4 mW and drops 1.46% on VDD and 1.23% on VSS.
 
 7 Port budgets
 ==============
@@ -418,15 +415,16 @@ slower than that takes its extra delay out of the port's budget.
 
 Every input except the clocks enters through a ``BUFx2_ASAP7_75t_R`` port
 buffer fixed at its pin, so the chip's driver sees a pin net of under
-0.6 um and the buffer's input (3.4 um for ``st_ready``), and every output
-except the store bus and ``apb_pready`` leaves through a buffer or inverter
-fixed at its pin (specification, section 14.4). The store bus outputs are
-driven from beside their registers in the east channel, over up to about
-60 um of timed wire. ``st_ready`` drives the output buffer's advance and
-the load enables of the store output registers in the cycle it arrives.
-The load return registers lie up to about 140 um from their pins, and the
-scan ports of the primary-row chains reach top flip-flops in the north half
-of the die, up to about 110 um from their pins.
+0.6 um and the buffer's input (3.4 um for ``st_ready``, run 23), and every
+output except the store bus and ``apb_pready`` leaves through a buffer or
+inverter fixed at its pin (specification, section 14.4). The store bus
+outputs are driven from beside their registers in the east channel, over up
+to about 60 um of timed wire (run 23). ``st_ready`` drives the output
+buffer's advance and the load enables of the store output registers in the
+cycle it arrives. The load return registers lie up to about 140 um from
+their pins, and the scan ports of the primary-row chains reach top
+flip-flops in the north half of the die, up to about 110 um from their pins
+(run 23).
 
 8 Sign-off results and views
 ============================
@@ -434,30 +432,30 @@ of the die, up to about 110 um from their pins.
 8.1 Results of the base
 -----------------------
 
-Run 23 ended SIGNOFF PASS at both levels and for the revision. The table
+Run 39 ended SIGNOFF PASS at both levels and for the revision. The table
 gives the slack of the base at each corner.
 
 ============================== ============ ============ ============
 Slack (ps)                     SS           TT           FF
 ============================== ============ ============ ============
-Setup, func                    +64.4        +226.7       +314.2
-Hold, func and shift           +10.8        +10.1        +10.1
-Output setup, func             +159.7       +295.3       +370.6
-Output hold, func and shift    +93.9        +61.2        +42.3
-Setup, shift                   +4,406.3     +4,592.7     +4,678.6
-Recovery of ``rst_n``, func    +1,062.3     +1,232.5     +1,333.5
+Setup, func                    +94.2        +242.9       +320.0
+Hold, func and shift           +28.4        +21.7        +14.4
+Output setup, func             +167.7       +301.8       +373.8
+Output hold, func and shift    +92.5        +59.5        +40.5
+Setup, shift                   +4,350.9     +4,561.3     +4,676.0
+Recovery of ``rst_n``, func    +1,115.7     +1,272.0     +1,366.6
 ============================== ============ ============ ============
 
 The slack of paths that start or end at a register-file macro is an estimate
-at SS and FF (section 8.2). The lane's own sign-off in run 23 gave +69.8 ps
+at SS and FF (section 8.2). The lane's own sign-off in run 39 gave +69.8 ps
 of setup slack at SS and +13.2 ps of hold slack at FF, as in release 1.0.
-Timed flat across both levels, the base had +51.3 ps of setup at SS and
-+10.1 ps of hold at FF, with a clock skew of 52.2 ps at SS and 58.1 ps at
-FF against 100 ps, and with ideal data inputs at least +10.1 ps of hold at
+Timed flat across both levels, the base had +72.4 ps of setup at SS and
++13.4 ps of hold at FF, with a clock skew of 65.9 ps at SS and 55.0 ps at
+FF against 100 ps, and with ideal data inputs at least +13.4 ps of hold at
 SS, TT and FF in both modes. The revision, at its revised budgets, has
-+54.9 ps of setup and +10.5 ps of hold at sign-off, and +44.4 ps of setup
-and +10.5 ps of hold flat, with 55.4 ps and 60.0 ps of skew, and at least
-+10.5 ps of hold with ideal data inputs (run 23).
++84.5 ps of setup and +13.8 ps of hold at sign-off, and +53.9 ps of setup
+and +13.1 ps of hold flat, with 72.6 ps and 59.6 ps of skew, and at least
++13.1 ps of hold with ideal data inputs.
 
 8.2 Hand-off views
 ------------------
@@ -539,18 +537,20 @@ names one.
 * The clock pins must be driven at least as strongly as by a
   ``BUFx2_ASAP7_75t_R``. The timer credits no common clock path, so the
   delay of the clock driver counts early at launch and late at capture,
-  6.5 ps apart at SS for the ``BUFx2``. With a weaker ``HB1xp67`` driver
-  the scan hop from ``u_load.lane_valid[1]`` to ``u_load.lane_data[200]``
-  misses hold by 9.3 ps at SS in the base (design review, DR-36). The data
-  inputs may have any driver (section 7).
+  6.5 ps apart at SS for the ``BUFx2`` (run 23). With a weaker ``HB1xp67``
+  driver the scan hop from ``u_load.lane_valid[1]`` to
+  ``u_load.lane_data[200]`` missed hold by 9.3 ps at SS in the base of
+  run 23 (design review, DR-36). The data inputs may have any driver
+  (section 7).
 * Hold at the inputs counts the launch from the mean arrival with the
   minimum input delay of 0, so the chip must not change an input before
   the mean arrival. With that, the load return inputs hold by 14 ps or
-  more with any driver. The worst hold of both revisions is a scan hop
-  into a load return register, ``u_load.lane_valid[1]`` to
-  ``u_load.lane_data[200]``, at +10.8 ps at SS in the base and +13.8 ps in
-  the revision (run 23), whose branch and tree share only the clock port
-  (design review, DR-31).
+  more with any driver (run 23). The worst hold of both revisions is a
+  scan hop into a load return register,
+  ``u_issue.gen_thread[0].u_queue.entry[2][26]`` to
+  ``u_load.lane_data[67]``, at +14.4 ps at FF in the base and +13.8 ps in
+  the revision, whose branch and tree share only the clock port (design
+  review, DR-31).
 * The store output band of the east channel needs nearly every vertical
   track at its upper end. Detailed routing of the base stopped with 298
   violations in runs 13 and 14 and needed the reroute step, one round of
@@ -569,9 +569,9 @@ names one.
 * The power figure leaves out glitch power, because its activity comes
   from a simulation without cell delays.
 * DRC ran on a sample of windows, 164 of the top's 819 and 36 of the
-  lane's 81. At the top it left out 178,368 markers in the base and
-  181,375 in the revision, in 16 rules that the kit's stock blocks also
-  break (run 23). The kit has no antenna rules and no LVS
+  lane's 81. At the top it left out 176,360 markers in the base and
+  177,775 in the revision, in 16 rules that the kit's stock blocks also
+  break. The kit has no antenna rules and no LVS
   deck. LVS traced the metal and vias to the cells' pins and extracted no
   device, and at the top the lanes were traced to their pins only.
 * The drop is static, with ideal supplies at the assumed feed points of
@@ -579,9 +579,9 @@ names one.
 * ``rst_n`` and ``apb_presetn`` are timed only by their maximum delays.
 * At most 1,500 top-level instances of the base may be added, moved or
   removed in the revision, and its netlist must be equal to the base's
-  (the specification, sections 18.3 and 18.4). Run 23 added 39 and moved
+  (the specification, sections 18.3 and 18.4). Run 39 added 42 and moved
   1, resized 7, and proved its netlist equal to the base's. It changes
-  1,700 nets and routes 21,981 again.
+  1,700 nets (run 23) and routes 17,166 again.
 
 10 Speed grades
 ===============

@@ -163,13 +163,13 @@ Figure                      Run 36                 Run 39
 900 MHz top setup / hold    +64.4 / +10.1 ps       +94.2 / +14.4 ps
 900 MHz revision            +54.9 / +10.5 ps       +84.5 / +13.8 ps
 setup / hold
-900 MHz skew, top /         52.2 / 55.4 ps         54.9 / 56.8 ps
+900 MHz flat skew, top /    52.2 / 55.4 ps         65.9 / 72.6 ps
 revision (SS)
 900 MHz top cells,          17,513 / 4,486.6 um2   17,529 / 4,351.8 um2
 synthesized / area
 900 MHz top power           308.55 mW              308.52 mW
 1.0 GHz top setup / hold    +77.0 / +3.1 ps        +56.9 / -5.2 ps
-1.0 GHz skew (SS)           68.6 ps                57.9 ps
+1.0 GHz flat skew (SS)      68.6 ps                79.7 ps
 1.0 GHz top cells,          17,476 / 4,268.4 um2   17,523 / 4,289.5 um2
 synthesized / area
 1.0 GHz top power           337.71 mW              338.18 mW
