@@ -108,6 +108,10 @@ Run  Level        Stage         WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC 
 39   top 1.0      sign-off      +56.9       0          -5.2      \-         0     4,289
 39   metal 1.0    sign-off      +56.9       0          -5.2      \-         0     4,289
 39   revision 1.0 sign-off      +36.5       0          -2.0      \-         0     4,403
+40   lane 1.0     sign-off      +42.3       0          +10.7     \-         0     2,579
+40   top 1.0      sign-off      +56.9       0          +5.2      \-         0     4,289
+40   metal 1.0    sign-off      +56.9       0          +5.0      \-         0     4,289
+40   revision 1.0 sign-off      +37.6       0          +6.4      \-         0     4,318
 ==== ============ ============= =========== ========== ========= ========== ===== ==========
 
 Run 07's sign-off hold figure is for func mode, and shift mode missed by
@@ -182,6 +186,11 @@ handshake of the APB unit, in the working folder, and signed them off with
 ``--record``; the lanes were unchanged. The 1.0 GHz tops miss hold at FF on
 one scan hop, and the chip-top revision also its limit of added
 instances.
+
+Run 40 rebuilt the 1.0 GHz base from routing on, then its metal-only and
+chip-top revisions, with hold on routed wires read on OpenROAD's
+extraction, and signed off the grade with ``--record`` in the working
+folder. The metal-only revision stays open on sign-off's M1 count alone.
 
 Figures of the lane's recorded sign-off run are kept in ``signoff.csv``,
 which the sign-off command compares on every later run.
