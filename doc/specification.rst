@@ -1013,11 +1013,11 @@ repairs, so the chip-top revision's pin move takes the port buffer alone.
 The base's fill and decap cells are RVT and LVT. The revision's fill
 takes SLVT fillers beside the moved port buffer, where the router's filler
 placement needs them. The lane has no SLVT cell, and the top has two among
-about 26,000 logic cells, far under the 25% of each level. The own check ``vt-top`` counts them. The base with spares
-has a third (run 36): the repair on routed wires
-(``route_post_1000.tcl``), which does not apply the list of cells to
-leave out, put one ``HB1xp67`` slew buffer in SLVT, a deviation from this
-section that is listed open in the README. At FF the two cells bring
+about 26,000 logic cells, far under the 25% of each level. The own check
+``vt-top`` counts them. The repair on routed wires
+(``route_post_1000.tcl``) does not apply the list of cells to leave out,
+so it can choose an SLVT cell. It put one ``HB1xp67`` slew buffer in SLVT
+in run 36 and none in run 40. This is listed open in the README. At FF the two cells bring
 ``st_ready`` earlier to the store registers' enables, and its hold there
 rests on the buffers that the clock tree step puts on the enable tree.
 
@@ -1046,14 +1046,18 @@ repair of that stage follows them, and a second one on the routed wires
 mends what the global routes read short. The top then had 1,958 hold
 buffers in release 2.0 (run 28), against 4,941 in release 1.1, and
 ``st_ready``'s worst path gained 38 ps when the global route's buffers
-were taken out. With spares the top has 1,946 (run 36). Of these, 25 are
-put on the routed wires: every end under 5 ps of hold at FF on the
-extracted routes gets a chain of ``BUFx2`` cells before its pin, one for
-each 7 ps it lacks (run 32). The chip-top revision's script, shared with
-the 900 MHz grade, repairs hold to just below 0 ps on the global routes,
-and puts hold buffers back into the revision that its base leaves out
-(281 instances added or moved in all in release 2.0, 623 on
-the metal-only revision in run 36).
+were taken out. With spares the top had 1,946 (run 36). The last hold
+repair is made on the routed wires: every end under 5 ps of hold at FF
+gets a chain of ``BUFx2`` cells before its pin, one for each 7 ps it
+lacks. These wires are extracted by OpenROAD from the layout's DEF, with
+the platform's via resistance on the cut layers. The router's own
+extraction leaves out the vias' resistance and read one scan hop 22 ps
+better than sign-off did (run 39). In run 40 the base took 6 buffers on 3
+ends there. The chip-top revision of this grade pads hold in the same way
+once it is routed, and does not repair hold on the global routes, whose
+estimates read 443 ends short after the pin move that the routed wires
+hold (run 39). It added or moved 603 instances in run 40. The 900 MHz
+revision repairs hold to just below 0 ps on the global routes.
 
 19.5 Chip-top revision
 ----------------------
@@ -1145,10 +1149,10 @@ Registers are the flip-flops and latches of the level. Clock gates, the
 register-file macros and the spare flip-flops are not counted.
 
 ======= ======== ================================================ ==========================
-Level   Reach    Groups                                           Farthest register (run 36)
+Level   Reach    Groups (run 40)                                  Farthest register (run 40)
 ======= ======== ================================================ ==========================
 Lane    20 um    13 (182 cells)                                   16.1 um
-Top     30 um    39 (546 cells; 37 clocked from ``clk``, 2 from   24.3 um
+Top     30 um    38 (532 cells; 36 clocked from ``clk``, 2 from   24.2 um
                  ``apb_pclk``)
 ======= ======== ================================================ ==========================
 
@@ -1174,10 +1178,10 @@ M2 to M7, V2 to V6   may         signal routing
 V7, M8, V8, M9       never       power grid of the top
 ==================== =========== ===============================================
 
-The metal-only revision of section 19.6 takes 23 of the top's 546 spares
-(7 inverters, 8 NAND2 and 8 NOR2 gates) and leaves 523 of them and every
-lane spare free. It routes 81 nets again, the 45 of the patch and 36
-neighbours released for them (run 36). It is routed on M2 to M5 alone. It
+The metal-only revision of section 19.6 takes 23 of the top's 532 spares
+(7 inverters, 8 NAND2 and 8 NOR2 gates) and leaves 509 of them and every
+lane spare free. It routes 53 nets again, the 45 of the patch and 8
+neighbours released for them (run 40). It is routed on M2 to M5 alone. It
 changes the masks V1, M2, V2, M3, V3, M4, V4 and M5, and holds M1, M6 to
 M9 and V5 to V9. Sign-off's frozen check reads the V1 vias that reach the
 spares' M1 pins as changes of M1, because its layer check counts a via on
