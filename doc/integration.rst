@@ -489,16 +489,21 @@ file.
 The slow, typical and fast views use the ASAP7 SS, TT and FF libraries with
 the lane's view of the same corner. The kit has one set of RC rules, so
 the three parasitics files of a revision or of the lane are copies of one
-extraction, each named for its corner. Each timing model is written in its
-own session, with the source latency at 0 and without the constraints'
-driving cells, which the chip's own drivers replace. The constraints of
-the top and of the lane are written out resolved for each mode and keep
-the driving cells. Their port budgets count from the clock pin of one named
-register, so they need neither the mode variable nor the sign-off
-command's port budget procedures. The own check ``handoff-sdc`` reads each
-of them in a plain timing session with the kit's slow libraries and the
-netlist and lane view of the hand-off alone, and fails on any error or
-warning.
+extraction, each named for its corner. That extraction, and the timing
+views written with it, are the router's own and not sign-off's. The
+router's extraction leaves out the resistance of the vias, and on the
+1.0 GHz base of run 39 it read the hold of one scan hop
+(``u_load.lane_data[383]`` to ``u_load.lane_valid[4]``) 22 ps better than
+sign-off's extraction. This is an open point of the hand-off. Each
+timing model is written in its own session, with the source latency at 0
+and without the constraints' driving cells, which the chip's own drivers
+replace. The constraints of the top and of the lane are written out
+resolved for each mode and keep the driving cells. Their port budgets
+count from the clock pin of one named register, so they need neither the
+mode variable nor the sign-off command's port budget procedures. The own
+check ``handoff-sdc`` reads each of them in a plain timing session with
+the kit's slow libraries and the netlist and lane view of the hand-off
+alone, and fails on any error or warning.
 
 The lane's views give its insertion from its ``clk`` pin. The table gives
 the mean arrival of the lane's own sign-off in run 20 and the clock tree
@@ -589,11 +594,10 @@ names one.
 The 1.0 GHz grade is built by ``make GRADE=1000`` in ``build/1000`` and
 its hand-off by ``make GRADE=1000 handoff`` in ``build/handoff_1000``,
 with the folders and file names of section 8.2. The 900 MHz grade's
-hand-off stays in ``build/handoff``. In release 2.0 it has the layouts,
-netlists, parasitics and timing views of release 1.1; only the top's mode
-constraints differ, in the ``-reference_pin`` of the port delays, which is
-now chosen with the routed parasitics read (run 28). The table lists what
-differs between the grades for chip integration.
+hand-off stays in ``build/handoff``. The top's mode constraints choose
+the ``-reference_pin`` of the port delays with the routed parasitics read
+(run 28). The table lists what differs between the grades for chip
+integration.
 
 ============================== ========================== ==========================
 Item                           900 MHz grade              1.0 GHz grade
@@ -607,25 +611,45 @@ Sign-off configurations        ``fpu_lane``,              ``fpu_lane_1000``,
 Constraints                    ``drumlin_fpu.sdc``,       ``drumlin_fpu_1000.sdc``,
                                ``drumlin_fpu_eco.sdc``    ``drumlin_fpu_1000_eco.sdc``
 SLVT cells                     none                       ``st_ready``'s port buffer
-                                                          and relay; one slew buffer
-                                                          (``load_slew11115``, run
-                                                          36); SLVT fillers beside
-                                                          the revision's moved port
-                                                          buffer
+                                                          and relay; SLVT fillers
+                                                          beside the revision's
+                                                          moved port buffer
 ============================== ========================== ==========================
 
-In release 2.1 the 1.0 GHz base with spares had +77.0 ps of setup at SS
-and +3.1 ps of hold at FF at 1,000 ps, the metal-only revision the same,
-and the chip-top revision +68.4 ps and +2.3 ps (run 36, a
-clean-checkout sign-off of both grades; run 37, release 2.1's release
-run, gave the same figures). Timed flat across both levels,
-the base and the metal-only revision had +42.3 ps of setup, inside the
-lanes, +3.1 ps of hold, also with ideal data inputs, and 68.6 ps of clock
-skew at SS; the chip-top revision +42.3 ps, +2.2 ps and 64.7 ps. The lane alone had +42.3 ps
-and +10.7 ps. The top's power is 337.7 mW at TT on the workload with the
-register-file estimates, against 308.6 mW at 900 MHz, and its static drop
-1.60% on VDD and 1.35% on VSS. Release 2.0's base had +89.7 ps and
-+6.1 ps (run 28); the README compares the two.
+Run 40 is the sign-off run of the present 1.0 GHz layouts. It rebuilt the
+base from its routing stage on the placement of run 39, and then the
+metal-only and chip-top revisions, in the working folder from the files of
+commit a9d8e07. It signed off the grade with
+``make grade-signoff GRADE=1000`` and ``--record``, which also built the
+hand-off and ran the own checks. The lane's layout is that of runs 36 and 37. Every 1.0 GHz
+figure below is from run 40 unless it names another run.
+
+The table gives the slack of each level at 1,000 ps, from sign-off with the
+lanes' timing views and from the flat timing of both levels in the own
+checks.
+
+========================= ========== ========== ============ ============
+Figure (ps)               Lane       Base       Metal-only   Chip-top
+                                                revision     revision
+========================= ========== ========== ============ ============
+Setup at SS               +42.3      +56.9      +56.9        +37.6
+Hold at FF                +10.7      +5.2       +5.0         +6.4
+Setup at SS, flat         \-         +24.1      +24.2        +12.5
+Hold at FF, flat          \-         +5.2       +5.0         +6.4
+Clock skew at SS, flat    \-         79.7       79.7         71.8
+========================= ========== ========== ============ ============
+
+Flat setup is lower than sign-off's, and its worst paths end at store
+registers of the top (``u_store.head_data[84]`` in the base and the
+metal-only revision, ``u_store.spare_data[498]`` in the chip-top
+revision). With ideal data inputs the flat hold of each top is no worse
+than its hold at FF in the table, at SS, TT and FF in both modes. The
+base draws 338.2 mW at TT on the workload with the register-file
+estimates, against the 900 MHz power of section 6.3, and its static drop
+is 1.60% on VDD and 1.35% on VSS. The metal-only revision draws 338.2 mW
+and the chip-top revision 338.0 mW, with the same drops. Release 2.0's
+base, which had no spares, had +89.7 ps and +6.1 ps (run 28), and the
+README compares it with the base with spares.
 
 The 1.0 GHz grade's lane is its own layout, so its GDS, abstract and timing
 views belong to that grade alone, and the top of each grade merges and times
@@ -638,9 +662,8 @@ libraries and GDS of the kit as well.
 
 The 1.0 GHz grade's lane and top hold spare cell groups (specification,
 section 20), so that a functional change can be taped out on metal and
-via masks alone. The 900 MHz grade has none and stays at release 1.1.
-Release 2.1 tapes out the 1.0 GHz base with spares and takes a first
-change on metal, the ID register at APB offset 0x010 (interface
+via masks alone. The 900 MHz grade has none. The 1.0 GHz grade is taped
+out as the base with spares, and takes a first change on metal, the ID register at APB offset 0x010 (interface
 specification, section 5). The table says which hand-off folder of
 ``build/handoff_1000`` goes with each tapeout and what a read of 0x010
 returns in each.
@@ -656,9 +679,9 @@ Chip-top revision                    ``eco``            0x00000A01, no ``apb_psl
 (``drumlin_fpu_1000_eco``)
 ==================================== ================== ================================== ===========================
 
-The metal-only revision takes 23 of the top's 546 spares (7 inverters,
-8 NAND2 and 8 NOR2 gates) and leaves 523 of them, and every lane spare,
-for a later change (run 36). Spare cells are ordinary cells in the
+The metal-only revision takes 23 of the top's 532 spares (7 inverters,
+8 NAND2 and 8 NOR2 gates) and leaves 509 of them, and every lane spare,
+for a later change (run 40). Spare cells are ordinary cells in the
 hand-off netlists, named ``spare_gNN_KIND``, with inputs on the group's
 tie-low net and outputs unloaded unless a revision uses them.
 
@@ -680,9 +703,9 @@ abstract and constraints differ from the base's as described in section
 2.2.
 
 The lane, the base with spares and the chip-top revision of the 1.0 GHz
-grade are signed off in release 2.1 (run 37). The metal-only revision is
-not: every check but one passes, and its frozen check reads the V1 vias
-that reach the spares' M1 pins as 70 changes of M1, an open item of the
+grade are signed off (run 40). The metal-only revision is not. Every check
+but one passes, and its frozen check reads the V1 vias that reach the
+spares' M1 pins as 51 changes of M1, an open item of the
 sign-off command (README, section 2.3), while the mask comparison above
 finds M1 unchanged. A chip that takes the metal-only revision takes it as
 not signed off.
