@@ -537,11 +537,11 @@ DR-M2   medium   The chip-top revision kept the base's  The chip-top revision st
                  of the metal-only revision while its   (section 19.6).
                  checks still passed against the base's
                  register map.
-DR-M3   medium   A sentence of the plan moved the       Sentence struck. The shared script     Own check ``defs-900`` (the 900 MHz DEF
-                 revision's hold policy into the        stays as it is.                        files hash as run 30 recorded); hold of the
-                 revision script that both grades                                              1.0 GHz revision at every corner in the
-                 share, which would rebuild the frozen                                         sign-off run
-                 900 MHz revision under another policy.
+DR-M3   medium   A sentence of the plan moved the       Sentence struck. The 900 MHz revision  Own check ``defs-900`` (the 900 MHz DEF
+                 revision's hold policy into the        keeps its hold policy. The 1.0 GHz     files hash as run 39 recorded, also after
+                 revision script that both grades       revision pads hold on its routed wires the setting was added); hold of the 1.0 GHz
+                 share, which would rebuild the frozen  by a setting of its grade              revision at every corner in the sign-off
+                 900 MHz revision under another policy. (specification, section 19.4).         run
 DR-M4   medium   With the decode widened for 0x010, a   A write to 0x010 completes with        The patched testbench on the patched RTL
                  write to 0x010 set MODE, and the       ``apb_pslverr`` and has no effect. The and on the metal-only netlist
                  testbench still passed.                testbench keeps 0x010 among its        (``gatesim``); the sign-off fault
