@@ -52,8 +52,8 @@ as DEF and read OpenROAD's extraction of it with the via resistance
 15 s on one thread. The base pads hold there as before. The chip-top
 revision of the grade (``ECO_ROUTED_HOLD = 1``) no longer repairs hold on
 estimates, and pads it on the same extraction after its routing. The
-900 MHz revision keeps its path; rebuilt, its DEF file hashed as run 39's
-(``3ee92515...``).
+900 MHz revision keeps its path. Rebuilt, its DEF file hashed as run 39's
+(``3ee92515...``), and ``make own-defs-900`` passed on it afterwards.
 
 .. code-block:: text
 
