@@ -20,8 +20,31 @@ if {[catch {
     read_lef $lef
   }
   read_def $::env(EXTRACT_DEF)
-  source [file join [file dirname [info script]] cut_resistance.tcl]
-  cut_resistance::apply
+
+  # Via resistance
+  # The technology LEF gives the cut layers none. The platform's wire
+  # estimates give each via its resistance in kohm (set_layer_rc -via),
+  # which is set here in ohm. V9 has no value there and carries only the
+  # power grid.
+  set rules [file join $::env(PLATFORM_DIR) setRC.tcl]
+  set handle [open $rules r]
+  set cuts 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohm]} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "cut layer $name of $rules is not in the technology"
+      }
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr cuts
+    }
+  }
+  close $handle
+  if {$cuts == 0} {
+    error "no via resistance found in $rules"
+  }
+  puts "Via resistance set on $cuts cut layers from $rules"
+
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
   write_spef $::env(EXTRACT_SPEF)

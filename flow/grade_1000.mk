@@ -34,8 +34,8 @@ GRADE_LANE_PLACE_HOOKS     := flow/spares.tcl scripts/spare_sites.py
 GRADE_TOP_PLACE_HOOKS      := flow/drumlin_fpu/place_pre_1000.tcl flow/drumlin_fpu/pin_cells_1000.tcl \
                               flow/drumlin_fpu/place_post_1000.tcl flow/spares.tcl scripts/spare_sites.py
 GRADE_TOP_GRT_HOOKS        := flow/drumlin_fpu/grt_post_1000.tcl
-GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl flow/drumlin_fpu/routed_hold.tcl \
-                              flow/extract_routed.tcl flow/cut_resistance.tcl
+GRADE_ROUTED_HOLD          := flow/drumlin_fpu/routed_hold.tcl flow/extract_routed.tcl
+GRADE_TOP_ROUTE_HOOKS      := flow/drumlin_fpu/route_post_1000.tcl $(GRADE_ROUTED_HOLD)
 
 # ---------------------------------------------------------------------------
 # Revisions
@@ -50,7 +50,7 @@ ECO_START_FILES   = final-metal
 # The chip-top revision pads hold on its extracted wires, as the base does,
 # rather than repairing it on global-route estimates
 ECO_ROUTED_HOLD = 1
-ECO_HOOKS       = flow/drumlin_fpu/routed_hold.tcl flow/extract_routed.tcl flow/cut_resistance.tcl
+ECO_HOOKS       = $(GRADE_ROUTED_HOLD)
 
 # The metal-only revision and the own checks of the spares and of the
 # revision. Its patched sources serve the chip-top revision's design

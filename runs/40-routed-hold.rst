@@ -67,6 +67,11 @@ estimates, and pads it on the same extraction after its routing. The
    [INFO FLW-7905] Hold on routed wires: 0 buffers on 0 ends.
    [INFO FLW-8003] Instances added 597, moved 6, removed 0.
 
+After the run, the via resistance step was folded into
+``flow/extract_routed.tcl`` (commit after 01fa86a). The base and both
+revisions rebuilt from it gave DEF files byte-equal to this run's and GDS
+files equal to them but for the date records.
+
 The base was rebuilt from its routing stage and the metal-only and
 chip-top revisions after it, at 7 threads. The metal-only stage mapped the
 patch onto the same 23 spares as in run 39 and routed 53 nets again. The
