@@ -68,7 +68,7 @@ estimates, and pads it on the same extraction after its routing. The
    [INFO FLW-8003] Instances added 597, moved 6, removed 0.
 
 After the run, the via resistance step was folded into
-``flow/extract_routed.tcl`` (commit after 01fa86a). The base and both
+``flow/extract_routed.tcl`` (commit a6aa894). The base and both
 revisions rebuilt from it gave DEF files byte-equal to this run's and GDS
 files equal to them but for the date records.
 
